@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row below is a fault that was shown
+with a failing case, the change that was made to the plan, and the test or
+run that covers it. Rows R-1 to R-3 come from a second review of the plan,
+made after the first RTL was written, and cover changes to the architecture
+(stacks and ``pix_close``). The run that gives a figure is named in
+``runs/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With one written-row and one consumed-row counter that both restart at
+       row 0, the gathers at v = 62 of the slab ending with plane q wait for
+       rows 62 and 63 of q, while the writer has moved on to row 0 of q+1 and
+       waits for those same gathers. The lane deadlocks at the end of every
+       plane.
+     - high
+     - Both watermarks carry the number of their plane or slab. An ended
+       plane counts as 64 rows written and an ended slab as fully consumed.
+     - testbench runs ``workload``, ``stalls`` and ``stacks`` (four planes or
+       more at full rate, all lanes); protocol assertions in the lane RTL;
+       Murphi models (``model_check.rst``)
+   * - DR-2
+     - A write queue of 16 words equals the burst peak, while about 14 words
+       are still on their way when the lane lowers a plain ready. The camera
+       is then held in most rows, or 28 pixels are lost when the writer
+       stalls.
+     - high
+     - ``pix_ready`` is a row credit, read by the top only at the first beat
+       of a lane's segment. The queue peaks at 17 words.
+     - ``workload`` (``cam_ready`` never falls), ``stalls`` (no pixel lost,
+       the camera held only at segment boundaries); queue assertion in the
+       lane RTL
+   * - DR-3
+     - Rows are not clamped. A gather at v = 63.0 waits for row 64, which is
+       never written, and its address wraps to row 0.
+     - medium
+     - A voxel whose row lies outside 0 to 62 is emitted as 0 without a
+       gather and sets ``RANGE_ERROR``, identically in every lane.
+     - testbench run ``range``
+   * - DR-4
+     - A register read cut by ``rst_n`` after the register side has seen the
+       acknowledge returns reset data with ``reg_ack`` while the core is in
+       reset. A write cut by ``reg_rst_n`` writes reset values.
+     - high
+     - The bundled registers have no reset, the core's reset state enters
+       ``reg_clk`` through a synchronizer, a request is held until the core
+       leaves reset, and a register-port reset drops its request while the
+       core side finishes on its own. Minimum reset length 160 ns. The
+       outcome of each reset in each phase is in ``interface.rst``.
+     - testbench run ``resets`` and ``resets +seed`` (each reset alone and
+       both, at minimum length, in each phase, from a random start state, an
+       access in the first cycle after each reset)
+   * - DR-5
+     - A short plane leaves gathers waiting for rows that never come, the
+       next writer blocks and ``cam_ready`` stays low until reset. A 65-row
+       plane makes the next plane short. A reset in mid-plane misplaces beats
+       across lanes.
+     - high
+     - An early ``cam_first`` closes the plane as fully written and is
+       counted. Beats after row 63 are dropped and counted. After a reset,
+       beats are dropped until ``cam_first``.
+     - testbench run ``framing`` (planes ending after rows 0, 1, 40 and 63, a
+       65-row plane, ``rst_n`` in mid-plane)
+   * - DR-6
+     - A FIFO with a one-cycle read feeding one output register gives 0.5
+       words per clock, 2.0 voxels against the 2.2 needed. Leaving read data
+       on the macro's output during a stall breaks the cycle match, because
+       the sky130 model drives it unknown.
+     - high
+     - Each FIFO is read ahead into a two-entry stage. Read data are taken
+       only in the cycle after the read. No path depends on a same-word read
+       and write.
+     - ``workload`` (throughput figure), ``stalls`` (stalls of 1, 2 and many
+       cycles), the cycle match against the sky130 reference
+   * - DR-7
+     - Registering the lane's ``rst_n`` and ``scan_en`` at its port lets
+       shifted data reset the lane and turns the clock gates' test enable off
+       in mid-shift.
+     - medium
+     - ``clk``, ``rst_n``, ``scan_en`` and the scan ports are not registered
+       in the lane. The lanes take the top's synchronized reset, bypassed in
+       ``shift``, and its release is timed as recovery and removal.
+     - scan shift simulation through every chain of the routed top;
+       recovery and removal slack in sign-off
+   * - DR-8
+     - Geometry written while a slab runs gives the lanes a mix of old and
+       new parameters.
+     - medium
+     - Geometry is copied into the active set only when a stack's first slab
+       starts.
+     - testbench run ``geometry``
+   * - DR-9
+     - Two FIFOs side by side (840 um) do not fit east of the east lanes' pin
+       window (706 um) and would cover the lanes' pins.
+     - high
+     - Two stacks of two FIFOs, one for the west lanes and one for the east
+       lanes, with the pop on registered levels.
+     - top floorplan script (macro placement check) and layout picture; the
+       pop in ``workload``
+   * - DR-10
+     - SRAM input hold is about 1.0 ns at the slow corner against 0.4 ns at
+       the fast one. A repair sized at fast leaves about -0.1 ns at slow on
+       some 228 inputs per lane.
+     - medium
+     - Hold is signed off at both corners, and the delay cells at the SRAM
+       inputs are sized at slow, with room kept along the pin edges.
+     - hold slack at slow and fast in the lane's sign-off
+   * - DR-11
+     - A 17-bit subtraction, a 17 x 8 multiply and an add in series take
+       about 7.2 ns at best and 8.4 ns with a plain mapping in this library,
+       against 8.2 ns available.
+     - medium
+     - Each lerp is one carry-save tree for a x 2^F + b x f - a x f with one
+       final adder, budgeted at 7.0 ns. The spare latency cycle stays in
+       reserve.
+     - placed timing of the lerp levels at the slow corner
+   * - R-1
+     - An early ``cam_first`` arrives at cycle 128 of plane q, while lane 0,
+       having written rows 0 and 1, already holds credit for row 2 of q and
+       the gathers of slab (q-1, q) read row 0 of plane q-1. The top forwards
+       the new plane's row 0 on that old credit, and its place is row 0 of
+       plane q-1: the lane overwrites rows still being read or loses pixels.
+       A ``cam_first`` inside a segment is taken with no credit check at all.
+     - high
+     - The top holds the early beat with ``cam_ready`` low, sends
+       ``pix_close`` to every lane, waits 8 cycles and forwards the beat only
+       on lane 0's fresh credit, which is for row 0 of the new plane. A
+       partly received segment is dropped in the lane.
+     - testbench runs ``credit`` and ``framing``
+   * - R-2
+     - In a capture cycle ``test_mode`` is 1 and ``scan_en`` 0, so both
+       register domains capture on ``clk``. ``func`` declares the domains
+       asynchronous, and ``shift`` holds ``scan_en`` at 1, so no mode times
+       the paths between them for capture. A register-domain tree 1 ns
+       earlier than the core's makes a 0.4 ns path change before the core
+       flop captures.
+     - medium
+     - Scan capture paths between the domains are timed on the common
+       ``clk`` at both corners: the ``shift`` mode's constraints leave
+       ``scan_en`` free and apply the crossing exceptions only in ``func``.
+     - sign-off hold in mode ``shift`` at slow and fast
+   * - R-3
+     - Nothing marks a stack boundary. If the top treats the last plane of
+       one stack and the first of the next as a slab, it emits a slab mixed
+       from two stacks. If it skips that slab, the writer of the second plane
+       of the new stack waits for a slab that never starts, and ``cam_ready``
+       stays low for good. Which event loads the new stack's geometry is not
+       said.
+     - high
+     - A stack is a start command and a plane count. Every plane gets one
+       slab start, and the first plane of a stack an empty slab, which ends
+       at once. Geometry is loaded after the old stack's last slab has left
+       the block.
+     - testbench run ``stacks``; Murphi model of the lane protocol
