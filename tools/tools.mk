@@ -1,0 +1,21 @@
+# synthesis, layout, simulation and equivalence
+SYNTH = gatesyn
+ROUTER = laypnr
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+
+SYNTH_THREADS ?= 8
+ROUTER_THREADS ?= 8
+
+# versions go into the stage hashes, so a new release of a tool rebuilds its stages
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+ROUTER_VERSION := $(shell $(ROUTER) --version 2>/dev/null | head -n 1)
+
+# synthesis, inputs from the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# layout stages
+ROUTER_RUN = $(ROUTER) -exit -no_init -no_splash -threads $(ROUTER_THREADS)
+
+# sky130 reference
+SKY130_REFERENCE_SYNTH = gatesyn tools/synth_sky130.tcl
