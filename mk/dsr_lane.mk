@@ -1,0 +1,106 @@
+lane_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef SYNTH_RUN
+include $(lane_root)/tools/tools.mk
+endif
+
+LANE := dsr_lane
+LANE_BUILD ?= build/$(LANE)
+LANE_SDC := constraints/$(LANE)/func.sdc constraints/$(LANE)/shift.sdc
+
+# sources from the design description when it exists, else the package, the units and the wrappers
+lane_json := designs/$(LANE).json
+ifneq ($(wildcard $(lane_json)),)
+LANE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(lane_json))
+else
+lane_common = $(wildcard rtl/common/*.sv)
+LANE_RTL ?= $(filter %_pkg.sv,$(lane_common)) $(filter-out %_pkg.sv,$(lane_common)) $(wildcard rtl/ihp/*.sv)
+endif
+
+lane_flow := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl flow/$(LANE)/config.tcl $(LANE_SDC) /opt/signoff/sdc.tcl
+lane_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(LANE_BUILD) DESIGN=$(LANE) TMPDIR=/tmp
+
+# a stage's hash file changes only with the content of its inputs or the tool's version,
+# so stages rerun on content and not on file dates
+define lane_hash
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage run, log and time
+define lane_stage
+	@mkdir -p $(LANE_BUILD)/logs
+	@echo "$(LANE) $(1)"
+	@start=$$(date +%s.%N); \
+	$(lane_env) $(2) > $(LANE_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(LANE_BUILD)/logs/$(1).log >&2; exit 1; }; \
+	echo "$(1) $$start $$(date +%s.%N)" | awk '{ printf "%s %.1f\n", $$1, $$3 - $$2 }' >> $(LANE_BUILD)/logs/times.txt
+endef
+
+.PHONY: synth-lane floorplan-lane place-lane check-lane check-lane-bad lane-hashes
+synth-lane: $(LANE_BUILD)/synth.v
+floorplan-lane: $(LANE_BUILD)/pdn.odb
+place-lane: $(LANE_BUILD)/placed.odb
+
+lane-hashes:
+
+$(LANE_BUILD)/synth.hash: lane-hashes
+	$(call lane_hash,$(LANE_RTL) tools/synth.tcl $(lane_flow),$(SYNTH_VERSION) $(strip $(LANE_RTL)))
+
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.hash
+	@test -n "$(filter-out rtl/ihp/%,$(LANE_RTL))" || { echo "synth-lane: no lane sources" >&2; exit 1; }
+	$(call lane_stage,synth,OUT_DIR=$(LANE_BUILD) THREADS=$(SYNTH_THREADS) RTL_FILES="$(LANE_RTL)" SDC_FILE=constraints/$(LANE)/func.sdc $(SYNTH_RUN))
+
+$(LANE_BUILD)/floorplan.hash: $(LANE_BUILD)/synth.v lane-hashes
+	$(call lane_hash,$< flow/common/tracks.tcl flow/$(LANE)/floorplan.tcl $(lane_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.hash
+	$(call lane_stage,floorplan,$(ROUTER_RUN) flow/$(LANE)/floorplan.tcl)
+
+$(LANE_BUILD)/scan.hash: $(LANE_BUILD)/floorplan.odb lane-hashes
+	$(call lane_hash,$< flow/common/scan.tcl flow/$(LANE)/scan_swap.tcl $(lane_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/scan.hash
+	$(call lane_stage,scan,$(ROUTER_RUN) flow/$(LANE)/scan_swap.tcl)
+
+$(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/scan.odb lane-hashes
+	$(call lane_hash,$< flow/$(LANE)/pdn.tcl $(lane_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.hash
+	$(call lane_stage,pdn,$(ROUTER_RUN) flow/$(LANE)/pdn.tcl)
+
+$(LANE_BUILD)/placed.hash: $(LANE_BUILD)/pdn.odb lane-hashes
+	$(call lane_hash,$< flow/common/scan.tcl flow/$(LANE)/place.tcl $(lane_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/placed.hash
+	$(call lane_stage,place,$(ROUTER_RUN) flow/$(LANE)/place.tcl)
+
+# floorplan and scan targets
+lane_check = PROJECT_ROOT=$(CURDIR) DESIGN=$(LANE) $(ROUTER_RUN) flow/check_floorplan.tcl
+
+lane_results = grep -E '^(PASS|FAIL|NOTE|[0-9]+ passed)'
+
+check-lane: $(LANE_BUILD)/placed.odb
+	@mkdir -p $(LANE_BUILD)/checks
+	@for stage in floorplan placed; do \
+	  def=$(LANE_BUILD)/pdn.def; test $$stage = floorplan || def=$(LANE_BUILD)/placed.def; \
+	  echo "$(LANE) $$stage: $$def"; \
+	  CHECK_STAGE=$$stage CHECK_DEF=$$def $(lane_check) > $(LANE_BUILD)/checks/$$stage.log 2>&1; \
+	  status=$$?; $(lane_results) $(LANE_BUILD)/checks/$$stage.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the check must reject a lane with faults put in by hand
+lane_bad_case := tests/cases/lane_floorplan_faults
+check-lane-bad: $(LANE_BUILD)/placed.odb
+	@mkdir -p $(LANE_BUILD)/bad
+	@echo "$(LANE) faults: $(lane_bad_case)"
+	@$(lane_env) BAD_DEF=$(LANE_BUILD)/bad/placed.def $(ROUTER_RUN) $(lane_bad_case)/faults.tcl > $(LANE_BUILD)/bad/faults.log 2>&1 \
+	  || { tail -n 20 $(LANE_BUILD)/bad/faults.log >&2; exit 1; }
+	@CHECK_STAGE=placed CHECK_DEF=$(LANE_BUILD)/bad/placed.def $(lane_check) > $(LANE_BUILD)/bad/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(LANE_BUILD)/bad/check.log; \
+	  test $$status -eq 1 || { echo "check-lane-bad: the check passed a lane with faults" >&2; exit 1; }
+	@while read -r item; do \
+	  grep -q "^FAIL $$item:" $(LANE_BUILD)/bad/check.log || { echo "check-lane-bad: $$item was not caught" >&2; exit 1; }; \
+	done < $(lane_bad_case)/expected.txt
+	@echo "check-lane-bad: the check failed the faulty lane on every expected item"
