@@ -6,8 +6,14 @@ source $root/flow/$design/config.tcl
 
 read_liberty -dont_use $synthesis_dont_use $cell_lib(slow)
 foreach macro $macros { read_liberty $sram_dir/lib/${macro}_$macro_corner(slow).lib }
+if {[info exists blocks]} {
+  foreach block $blocks { read_liberty $block_view_dir/${block}_slow.lib }
+}
 read_lef $tech_lef $cell_lef
 foreach macro $macros { read_lef $sram_dir/lef/$macro.lef }
+if {[info exists blocks]} {
+  foreach block $blocks { read_lef $block_view_dir/$block.lef }
+}
 set_thread_count $::env(THREADS)
 set_tie_cells -low $tie_low -high $tie_high
 
