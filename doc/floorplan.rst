@@ -251,7 +251,8 @@ and one flop input, and has a transition limit of 1.0 ns.
      - 0.0, 25.0
 
 ``scan_en`` is left free in ``func``, so that placement and hold repair see
-the shift paths. ``shift.sdc`` holds it at 1 by case analysis.
+the shift paths. ``shift.sdc`` leaves it free as well, so that capture
+cycles are timed on the scan clock.
 
 Scan
 ~~~~
@@ -375,3 +376,458 @@ ideal clocks and parasitics estimated from placement (L1).
      - +0.77
    * - ``u_walker`` plane step from ``w`` into ``v[23]``
      - +0.96
+
+Top
+---
+
+The top ``isabela_dsr`` holds the four lanes as hardened blocks, four FIFOs
+(``RM_IHPSG13_2P_256x16_c2_bm_bist``, 419.95 x 136.97 um, signal pins along
+one long edge) and its own logic. The lanes stand two above and two below a
+central spine. The north lanes are placed R0 and the south lanes MX, so every
+lane's pin edge faces the spine. From west to east the spine holds the camera
+input and pixel distribution, the FIFO stack of the west lanes, the register
+file and geometry set-up around the mouth of the channel between the lanes,
+and the FIFO stack of the east lanes with the output alignment. The camera,
+clock, reset and test ports lie on the west edge, the voxel stream on the east
+edge and the register port on the south edge. The register port's 77 nets run
+up the channel between the two south lanes to the spine.
+
+Figures marked (T1) come from run T1, the first placement of the top. Its
+netlist ``build/isabela_dsr/synth.v`` has a SHA-256 beginning ``f2b91b5c6a9a``,
+and its lane views were written from the placed lane of run L1.
+
+Lane views
+~~~~~~~~~~
+
+The top knows the lane by an abstract LEF and one Liberty view for each of the
+slow, typical and fast corners, written from the lane's latest layout
+(``build/dsr_lane/final.odb`` once it exists, else ``placed.odb``). Each corner is
+written in a session of its own, with only that corner's libraries loaded,
+because a session with several corners gives every view the slow
+clock-to-output. The views are written from the lane's ``func.sdc`` without its
+``set_driving_cell`` line, which would count the port driver into every arc.
+The abstract blocks Metal1 to TopMetal1 over the whole lane and leaves
+TopMetal2 free. Views from a placed lane have ideal clocks and estimated
+wires, so the top's clock tree can be balanced against the lane's insertion
+delay only once the views come from a lane with its tree.
+
+Outline
+~~~~~~~
+
+The outline is derived from the lane's abstract as built, 1,463.04 x
+975.24 um (L1), and is recomputed by the floorplan script whenever that
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - lanes to the west and east die edges
+     - 20.16 um (42 sites), which keeps the lanes' pins on the 0.48 um track grid
+   * - lanes to the north and south die edges
+     - 22.68 um (6 rows), which keeps the rows on the die's 3.78 um grid
+   * - channel between the lanes
+     - 24.96 um (52 sites)
+   * - die width, 2 x 20.16 + 2 x 1,463.04 + 24.96
+     - 2,991.36 um
+   * - spine, 2,991.36 / 1.3 - 2 x 22.68 - 2 x 975.24 = 305.21, in whole rows
+     - 306.18 um (81 rows), y 997.92 to 1,304.10
+   * - die
+     - 2,991.36 x 2,302.02 um, 1.2995:1
+   * - core
+     - 2,951.04 x 2,256.66 um, 6,659,494 um2
+   * - lanes and FIFOs
+     - 5,937,343 um2
+   * - core less macros
+     - 722,151 um2
+
+The spine is set by the aspect ratio, not by the top's logic, which fills 17%
+of the rows (T1). Its least height is that of a FIFO stack, which needs
+301.28 um for two FIFOs, one row between each FIFO and its lane, a keep-out of
+8 um at each pin edge and one row of cells between them. The floorplan script
+stops if the spine comes out lower.
+
+Lanes and FIFOs
+~~~~~~~~~~~~~~~
+
+Lanes and FIFOs are found by their cell names and placed by instance name.
+Each FIFO stands in the stack of its lane's column, the north lane's FIFO
+above, with its pin edge towards the spine's centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - lower left (um)
+     - orientation
+   * - ``u_lane0``
+     - north west
+     - 20.16, 1,304.10
+     - R0
+   * - ``u_lane1``
+     - south west
+     - 20.16, 22.68
+     - MX
+   * - ``u_lane2``
+     - north east
+     - 1,508.16, 1,304.10
+     - R0
+   * - ``u_lane3``
+     - south east
+     - 1,508.16, 22.68
+     - MX
+   * - ``u_voxel_alignment.u_fifo0.u_sram``
+     - west stack, upper
+     - 850.08, 1,163.35
+     - R0
+   * - ``u_voxel_alignment.u_fifo1.u_sram``
+     - west stack, lower
+     - 850.08, 1,001.70
+     - MX
+   * - ``u_voxel_alignment.u_fifo2.u_sram``
+     - east stack, upper
+     - 2,338.08, 1,163.35
+     - R0
+   * - ``u_voxel_alignment.u_fifo3.u_sram``
+     - east stack, lower
+     - 2,338.08, 1,001.70
+     - MX
+
+The lanes' signal pins lie between x 692.54 and 770.02 of the lane, so the pin
+windows of the west and east lanes span 712.70 to 790.18 and 2,200.70 to
+2,278.18 um in the top. Each FIFO stack starts 60 um east of its window, which
+leaves room for the top's registers at the window and keeps the window clear.
+The stacks end 213 um short of the channel and of the east core edge, where
+the register file, the geometry set-up and the output register stand. The
+FIFOs' pin edges are 24.68 um apart.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 3 um around every lane and FIFO, which leaves 18.96 um of rows in
+each channel and none between a FIFO and its lane. Placement blockages extend
+the keep-out along each FIFO pin edge to 8 um, 3 um past the FIFO's sides, and
+along each lane's pin window by 6 um, 6 um past the window's ends. Both stay in
+place for the later stages, since they give the wires into the pins room to
+turn.
+
+Pins
+~~~~
+
+Pins are spaced evenly over their span and alternate between two layers. Each
+is 1.0 x 0.2 um, on the 0.42 um grid on the west and east edges and on the
+0.48 um grid on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - pins, in order
+     - step (um)
+     - layers
+   * - west
+     - the spine less 4 um at each end, y 1,001.92 to 1,300.10
+     - 91, south to north, each bus from bit 0: ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``cam_valid``,
+       ``cam_ready``, ``cam_first``, ``cam_data``
+     - 3.28
+     - Metal3, Metal5
+   * - east
+     - as the west edge
+     - 67, south to north: ``vox_valid``, ``vox_ready``, ``vox_last``,
+       ``vox_data``
+     - 4.45
+     - Metal3, Metal5
+   * - south
+     - the channel and 20 um to each side, x 1,463.20 to 1,528.16
+     - 77, west to east: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 0.84
+     - Metal2, Metal4
+
+The south pins beside the channel reach it through the 22.68 um margin below
+the south lanes. Signals and clocks are routed on Metal2 to TopMetal2. Over
+the lanes only TopMetal2 is free.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - joins
+   * - Metal1
+     - rails along the rows of the spine and the channels
+     - 0.44
+     - 3.78
+     - TopMetal1, by via stacks at each crossing
+   * - TopMetal1
+     - upright pairs, VDD and VSS 6 um apart, over the spine and the
+       channels, one pair centred in the channel between the lanes
+     - 2.2
+     - 75.6 for each pair
+     - Metal1, Metal5 over the FIFOs, TopMetal2
+   * - Metal5
+     - horizontal stripes over each FIFO
+     - 2.0
+     - 37.8
+     - the FIFOs' Metal4 supply pins, TopMetal1
+   * - TopMetal2
+     - horizontal stripes across the die to its edges, the top's supply pins
+     - 5.0
+     - 75.6 for each net, VDD and VSS alternating every 37.8
+     - the lanes' TopMetal1 supply pins and the spine's TopMetal1, two
+       TopVia2 cuts at each crossing
+
+Both ``VDD!`` and ``VDDARRAY!`` of the FIFOs join ``VDD``, and ``VSS!`` joins
+``VSS``. The TopMetal2 stripes are 5.0 um wide because the kit's rule TM2.bR
+asks 5 um between TopMetal2 lines that run side by side for over 50 um where
+one of them is wider than 5 um. At 5.0 um the router's TopMetal2 wires keep to
+the ordinary 2 um spacing. A wider stripe, or a ring, must keep 5 um to every
+TopMetal2 line beside it. The stripes cover 13% of TopMetal2, below the kit's
+least density of 25%, which metal fill must make up.
+
+The top's share of static drop is 1.5% of 1.2 V, 18 mV on each rail. The
+estimate below feeds each TopMetal2 stripe at the two die edges only. The load
+is four lanes at the lane's own estimate (51.9 mW each), four FIFOs at the
+datasheet's 24.99 uW/MHz with both ports in use every cycle (5.2 mW each) and
+the top's logic at twice its placed power at the slow corner (6.7 mW, T1),
+235 mW or 218 mA at 1.08 V, 3.2e-8 A/um2 over the die. TopMetal2 has
+0.0145 ohm a square and TopVia2 2.2 ohm a cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - model
+     - drop (mV)
+   * - TopMetal2 stripe across the die
+     - 3.2e-8 A/um2 x 75.6 um x 2.9 mohm/um x 2,991^2 / 8
+     - 7.8
+   * - TopVia2 onto a lane's TopMetal1 stripe
+     - 0.19 mA (a lane's 48 mA over 19 stripes and 13 crossings) through 2 cuts
+     - 0.2
+   * - spine rails and via stacks
+     - as in the lane, at a lower current density
+     - below 0.5
+
+The top's drop stays under 9 mV on each rail with the feed at the die edges
+alone. A stripe carries at most 3.6 mA at its feed, against 80 mA that the
+kit's 16 mA/um allows on 5 um.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are in ``constraints/isabela_dsr/func.sdc`` and ``shift.sdc``.
+Both are arranged by clock and interface, and the layout stages read
+``func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+     - exceptions
+   * - ``func``
+     - ``clk`` 9.615 ns, ``reg_clk`` 40 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``rst_n``, ``reg_rst_n`` and both directions between ``reg_clk`` and
+       ``clk`` bounded to 9.6 ns with ``-ignore_clock_latency``, without hold
+   * - ``shift``
+     - ``clk`` 50 ns
+     - ``test_mode`` = 1
+     - none
+
+In ``shift`` the clock mux clocks the register-port domain from ``clk`` and
+``test_mode`` bypasses both reset synchronizers. ``scan_en`` is left free and
+no crossing exception applies, because a capture cycle (``test_mode`` 1,
+``scan_en`` 0) clocks both register domains from ``clk``. The paths between
+the domains therefore get setup and hold checks on the common clock at both
+corners in ``shift``, as well as the shift paths (R-2 in
+``design_review.rst``).
+
+In ``func``, ``scan_en`` is held at 0. With half the period outside the
+block, as every port without a budget of its own has, the far lanes'
+``scan_en`` pins would need the top's tree within 1.4 ns of the west edge,
+since the lanes' views ask for ``scan_en`` 3.1 ns before the clock edge (L1).
+The library's setup and hold checks on a scan flop's ``SCD`` carry no
+condition, so the chain paths are still timed in ``func``, and hold repair
+sees them. Port buffering passes over inputs under case analysis, so
+``scan_en`` and ``test_mode`` get their port buffers by name. The synchronized
+core reset is timed as recovery and removal at every flop it reaches, and
+against the lanes' views at their ``rst_n`` pins.
+
+Every input is driven by ``sg13g2_buf_4``. Port delays count from the mean
+clock arrival at the registers, and the minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input and output delay, max (ns)
+     - load (fF)
+   * - ``cam_*``
+     - ``func``
+     - ``clk``
+     - 3.8
+     - 10
+   * - ``vox_*``
+     - ``func``
+     - ``clk``
+     - 4.8
+     - 50
+   * - ``reg_*``
+     - ``func``
+     - ``reg_clk``
+     - 18.0
+     - 20
+   * - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``func``
+     - ``clk``
+     - 4.81
+     - 20
+   * - all ports but ``clk``
+     - ``shift``
+     - ``clk``
+     - 20.0
+     - 20
+
+Scan
+~~~~
+
+The top's flops are swapped for their scan twins after the floorplan, as in
+the lane. After global placement they are split at the median x into two
+chains, ``scan_in[8]`` to ``scan_out[8]`` in the west half and ``scan_in[9]``
+to ``scan_out[9]`` in the east half. The chains are ordered in strips of
+37.8 um (10 rows), since the spine is long and low. On the placement of T1,
+strips of 7.56 um, as in the lane, give 83 mm of chain in all, and strips of
+37.8 um give 40 mm. The lane chains run from
+``scan_in[2l+1:2l]`` straight to lane l and back to ``scan_out[2l+1:2l]``,
+through port and repair buffers only. Every flop shifts on ``clk``, so no
+lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops (T1)
+     - length (mm, T1)
+     - changes of clock branch (T1)
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - 666
+     - 19.4
+     - 228
+   * - ``scan_in[9]`` to ``scan_out[9]``
+     - 667
+     - 18.1
+     - 306
+
+Top stages
+~~~~~~~~~~
+
+Each stage reads the database of the one before and writes its own database
+and a DEF under ``build/isabela_dsr/``, with its log and run time under
+``build/isabela_dsr/logs/``. Stages rerun on the content of their inputs, as
+in the lane. The run times are those of T1 at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - script
+     - output
+     - time (s)
+   * - ``make lane-views``
+     - lane abstract and timing views, one session a corner
+     - ``flow/isabela_dsr/lane_views.tcl``
+     - ``views/dsr_lane.lef``, ``views/dsr_lane_{slow,typ,fast}.lib``
+     - 0.5, 0.5, 0.5
+   * - ``make synth-top``
+     - synthesis at the slow corner, the lanes by their views
+     - ``tools/synth.tcl``
+     - ``synth.v``, ``synth_cells.txt``
+     - 0.6
+   * - ``make floorplan-top``
+     - outline, lanes, FIFOs, keep-outs, ties, pins
+     - ``flow/isabela_dsr/floorplan.tcl``
+     - ``floorplan.odb``, ``floorplan.def``
+     - 0.1
+   * -
+     - scan flops swapped in
+     - ``flow/isabela_dsr/scan_swap.tcl``
+     - ``scan.odb``, ``scan.def``
+     - 0.1
+   * -
+     - power grid
+     - ``flow/isabela_dsr/pdn.tcl``
+     - ``pdn.odb``, ``pdn.def``
+     - 0.1
+   * - ``make place-top``
+     - global placement, chains, port buffers, repair, legal placement
+     - ``flow/isabela_dsr/place.tcl``
+     - ``placed.odb``, ``placed.def``, ``scan_chains.txt``, ``reports/``
+     - 1.3
+   * -
+     - pictures of the placed top and of the spine
+     - ``flow/isabela_dsr/picture.tcl``
+     - ``placed.png``, ``placed_spine.png``
+     - 1.7
+
+Top results
+~~~~~~~~~~~
+
+The slack below is at the slow corner after global placement and repair, with
+ideal clocks and parasitics estimated from placement (T1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (T1)
+   * - logic cells without buffers and ties, synthesis
+     - 3,299 (83,992 um2)
+   * - flops
+     - 1,333
+   * - cells after placement, macros aside
+     - 5,811 (3,299 logic, 1,144 buffers, 1,368 ties)
+   * - standard-cell area after placement
+     - 122,657 um2, 17.0% of the core less macros
+   * - setup WNS, TNS
+     - +0.681 ns, 0
+   * - hold WNS, TNS at the slow corner, before hold repair
+     - -0.261 ns, -5.28 ns
+   * - hold WNS, TNS at the fast corner, before hold repair
+     - -0.116 ns, -3.01 ns
+   * - hold misses at either corner
+     - 73, all FIFO address and write-data inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - latest paths (T1)
+     - slack (ns)
+   * - lane's ``scan_out[1]`` (2.22 ns behind the lane's clock pin) to ``scan_out[7]``
+     - +0.68
+   * - ``scan_in`` ports to the lanes' ``scan_in`` pins
+     - +1.70
+   * - 32-bit counters of the register file
+     - +1.77
+   * - FIFO read (``B_DOUT``) into the read-ahead stage
+     - +2.07
+   * - ``vox_ready`` into ``u_voxel_alignment.slab_drained``
+     - +2.22
+
+There is one tie cell for each constant pin. They hold the FIFOs' BIST, mask
+and delay inputs and the reset pins of the flops that have no reset.

@@ -306,6 +306,9 @@ Writes to read-only fields are ignored.
      - bits 23:0, signed Q8.16
 
 Unused bits of a register read as 0. The counters are 32 bits and wrap.
+``FRAME_ERROR`` is set by a short plane and by a dropped beat, the events that
+``SHORT_PLANE_COUNT`` and ``DROPPED_BEAT_COUNT`` count. ``RANGE_ERROR`` is set
+by any lane's ``stat_error``.
 ``STACK_ACTIVE`` is high from the first plane of a stack until the stack's last
 word has been sent. ``LANES_BUSY`` is the OR of the lanes' ``stat_busy``.
 
@@ -324,6 +327,8 @@ Requests that meet
      - the bit stays set
    * - write of ``START`` while a start is pending
      - one start stays pending
+   * - write of ``START`` in the cycle in which a pending start is taken
+     - the taken start begins its stack and the new one stays pending
    * - write of ``START`` while a stack runs
      - the start is pending and the new stack begins at the first
        ``cam_first`` after the running stack's last plane

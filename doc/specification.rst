@@ -439,7 +439,8 @@ Clock gating, scan and test
 ---------------------------
 
 Every register group with an enable of its own is clocked through a
-``clock_gate`` wrapper, whose test enable is ``scan_en``. All flops are
+``clock_gate`` wrapper, whose test enable is ``scan_en``. A lone flop with an
+enable keeps a multiplexer instead, because a gate is larger than the flop. All flops are
 scanned (the SRAMs are not): two chains per lane on ``scan_in[2l+1:2l]`` and
 ``scan_out[2l+1:2l]`` and two in the top on ``scan_in[9:8]`` and
 ``scan_out[9:8]``, each at most 2,000 flops. The flops are swapped for scan

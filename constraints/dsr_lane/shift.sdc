@@ -7,8 +7,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# scan enable is held high for the whole shift, so only the scan data paths of the flops are timed
-set_case_analysis 1 [get_ports scan_en]
+# scan enable stays free, so capture cycles (test_mode 1, scan_en 0) are timed on the scan clock too
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -19,7 +18,7 @@ set_max_transition 1.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set shift_inputs [get_ports {rst_n scan_in[*] pix_valid pix_data[*] pix_first pix_close cfg_valid cfg_addr[*] cfg_data[*] cfg_start vox_ready}]
+set shift_inputs [get_ports {rst_n scan_en scan_in[*] pix_valid pix_data[*] pix_first pix_close cfg_valid cfg_addr[*] cfg_data[*] cfg_start vox_ready}]
 set shift_outputs [get_ports {scan_out[*] pix_ready vox_valid vox_data[*] vox_last stat_busy stat_error}]
 set_input_delay {*}$outside -max 25.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs

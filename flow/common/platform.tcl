@@ -10,8 +10,10 @@ set rc_script $platform_dir/setRC.tcl
 set corners {slow fast}
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_corner(slow) slow_1p08V_125C
 set macro_corner(fast) fast_1p32V_m55C
+set macro_corner(typ) typ_1p20V_25C
 
 set site CoreSite
 set site_width 0.48

@@ -1,0 +1,100 @@
+top_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef SYNTH_RUN
+include $(top_root)/tools/tools.mk
+endif
+
+TOP := isabela_dsr
+TOP_BUILD ?= build/$(TOP)
+TOP_VIEWS ?= $(TOP_BUILD)/views
+TOP_SDC := constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
+
+# the lane's latest layout, the final one once it exists
+LANE_VIEW_DB ?= $(firstword $(wildcard build/dsr_lane/final.odb) build/dsr_lane/placed.odb)
+
+# the top's own units and wrappers, the lane being a block
+top_units := isabela_dsr dsr_pixel_distribution dsr_geometry_setup dsr_register_port dsr_register_file dsr_voxel_alignment
+top_wrappers := fifo_ram clock_gate clock_mux synchronizer reset_synchronizer
+TOP_RTL ?= rtl/common/dsr_pkg.sv $(top_units:%=rtl/common/%.sv) $(top_wrappers:%=rtl/ihp/%.sv)
+
+top_platform := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl
+top_flow := $(top_platform) flow/$(TOP)/config.tcl flow/$(TOP)/open.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
+top_views := $(TOP_VIEWS)/dsr_lane.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dsr_lane_$(corner).lib)
+top_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(TOP_BUILD) DESIGN=$(TOP) BLOCK_VIEW_DIR=$(TOP_VIEWS) TMPDIR=/tmp
+
+# pictures come from OpenROAD, which reads the DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+# a stage's hash changes only with the content of its inputs or the tool's version
+define top_hash
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage run, log and time
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "$(TOP) $(1)"
+	@start=$$(date +%s.%N); \
+	$(top_env) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/$(1).log >&2; exit 1; }; \
+	echo "$(1) $$start $$(date +%s.%N)" | awk '{ printf "%s %.1f\n", $$1, $$3 - $$2 }' >> $(TOP_BUILD)/logs/times.txt
+endef
+
+.PHONY: lane-views synth-top floorplan-top place-top top-hashes
+lane-views: $(top_views)
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+
+top-hashes:
+
+# lane abstract and timing views, one session a corner
+$(TOP_VIEWS)/views.hash: top-hashes
+	@test -f $(LANE_VIEW_DB) || { echo "lane-views: no lane layout $(LANE_VIEW_DB)" >&2; exit 1; }
+	$(call top_hash,$(LANE_VIEW_DB) constraints/dsr_lane/func.sdc /opt/signoff/sdc.tcl flow/$(TOP)/lane_views.tcl flow/$(TOP)/config.tcl flow/common/platform.tcl,$(ROUTER_VERSION))
+
+$(TOP_VIEWS)/dsr_lane_%.lib: $(TOP_VIEWS)/views.hash
+	$(call top_stage,views_$*,VIEW_CORNER=$* LANE_DB=$(LANE_VIEW_DB) $(ROUTER_RUN) flow/$(TOP)/lane_views.tcl)
+	@test -s $@ || { echo "lane-views: $@ was not written" >&2; exit 1; }
+
+$(TOP_VIEWS)/dsr_lane.lef: $(TOP_VIEWS)/dsr_lane_slow.lib
+	@test -s $@ || { echo "lane-views: $@ was not written" >&2; exit 1; }
+
+# synthesis with the lanes as black boxes
+$(TOP_BUILD)/synth.hash: $(top_views) top-hashes
+	$(call top_hash,$(TOP_RTL) $(top_views) tools/synth.tcl $(top_flow),$(SYNTH_VERSION) $(strip $(TOP_RTL)))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
+	$(call top_stage,synth,OUT_DIR=$(TOP_BUILD) THREADS=$(SYNTH_THREADS) RTL_FILES="$(TOP_RTL)" SDC_FILE=constraints/$(TOP)/func.sdc $(SYNTH_RUN))
+	@grep -q '^ *dsr_lane ' $@ || { echo "synth-top: the netlist holds no lane instance" >&2; exit 1; }
+
+# floorplan, scan swap and power grid
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v top-hashes
+	$(call top_hash,$< $(top_views) flow/common/tracks.tcl flow/$(TOP)/floorplan.tcl $(top_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash
+	$(call top_stage,floorplan,$(ROUTER_RUN) flow/$(TOP)/floorplan.tcl)
+
+$(TOP_BUILD)/scan.hash: $(TOP_BUILD)/floorplan.odb top-hashes
+	$(call top_hash,$< flow/common/scan.tcl flow/$(TOP)/scan_swap.tcl $(top_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.hash
+	$(call top_stage,scan,$(ROUTER_RUN) flow/$(TOP)/scan_swap.tcl)
+
+$(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/scan.odb top-hashes
+	$(call top_hash,$< flow/$(TOP)/pdn.tcl $(top_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash
+	$(call top_stage,pdn,$(ROUTER_RUN) flow/$(TOP)/pdn.tcl)
+
+# global placement, chains, port buffers and repair
+$(TOP_BUILD)/placed.hash: $(TOP_BUILD)/pdn.odb top-hashes
+	$(call top_hash,$< flow/common/scan.tcl flow/$(TOP)/place.tcl $(top_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.hash
+	$(call top_stage,place,$(ROUTER_RUN) flow/$(TOP)/place.tcl)
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
+	$(call top_stage,picture,PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE=$@ $(PICTURE_RUN) flow/$(TOP)/picture.tcl)
+	@test -s $@ || { echo "place-top: no picture written" >&2; exit 1; }

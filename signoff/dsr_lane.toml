@@ -1,0 +1,49 @@
+include = "signoff/dsr_lane.limits.toml"
+design = "designs/dsr_lane.json"
+
+[files]
+synth = "build/dsr_lane/synth.v"
+def = "build/dsr_lane/final.def"
+gds = "build/dsr_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsr_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsr_lane/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# port budgets: the top registers both ends of every lane connection
+[[timing.port]]
+name = ["pix_*", "cfg_*", "vox_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
