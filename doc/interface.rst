@@ -157,7 +157,9 @@ cycle after its register changes.
      - with ``pix_valid``: first beat of a plane in this lane
    * - ``pix_close``
      - in
-     - one cycle, without a beat: end the current plane early
+     - one cycle, without a beat: end the current plane early; with
+       ``pix_first``, a plane that the lane has not yet begun is begun and
+       ended at once
    * - ``pix_ready``
      - out
      - row credit for the next segment

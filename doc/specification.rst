@@ -332,7 +332,9 @@ Framing is checked in the top, which counts beat and row of the plane.
   ``cam_first``, also inside a segment) ends that plane short. The top holds
   the beat, lowers ``cam_ready``, sends ``pix_close`` to all lanes and counts
   the short plane. The lanes close the plane as if all 64 rows had been
-  written and drop a partly received segment. The top then waits 8 cycles and
+  written and drop a partly received segment. A lane that has not yet had a
+  beat of the plane gets ``pix_first`` with ``pix_close`` and counts the plane
+  as begun and ended, so every lane counts the same planes. The top then waits 8 cycles and
   forwards the held beat with ``pix_first`` only once lane 0 gives credit for
   row 0 of the new plane. Voxels of the closed plane's slabs that use rows it
   never received take whatever the bank held and are unspecified. Their

@@ -45,9 +45,11 @@ module dsr_lane
     if (!rst_n) begin
       pix_valid_q <= 1'b0;
       pix_close_q <= 1'b0;
+      pix_first_q <= 1'b0;
     end else begin
       pix_valid_q <= pix_valid;
       pix_close_q <= pix_close;
+      pix_first_q <= pix_first;
     end
   end
 
@@ -59,7 +61,6 @@ module dsr_lane
   );
 
   always_ff @(posedge pix_clk) begin
-    pix_first_q <= pix_first;
     pix_data_q <= pix_data;
   end
 

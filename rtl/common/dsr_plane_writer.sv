@@ -50,6 +50,7 @@ module dsr_plane_writer
   logic segment_end;
   logic plane_received;
   logic close;
+  logic empty_plane;
 
   assign plane_begin = pix_valid && pix_first;
   assign beat_take = pix_valid && !pix_first && plane_open;
@@ -58,6 +59,10 @@ module dsr_plane_writer
   assign segment_end = beat_take && receive_beat == 4'(BEATS_PER_SEGMENT - 1);
   assign plane_received = segment_end && receive_row == 6'(ROWS_PER_PLANE - 1);
   assign close = pix_close && plane_open;
+
+  // a plane cut short before the lane's first beat arrives is begun and
+  // ended at once, so that every lane counts the same planes
+  assign empty_plane = pix_close && pix_first && !plane_open;
 
   // bank port
   logic        pop;
@@ -139,7 +144,7 @@ module dsr_plane_writer
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (plane_begin || pop || queue_drained),
+    .enable      (plane_begin || empty_plane || pop || queue_drained),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -154,6 +159,9 @@ module dsr_plane_writer
       written_plane <= written_plane + 2'd1;
       written_rows <= 7'd0;
       write_word <= 5'd0;
+    end else if (empty_plane) begin
+      written_plane <= written_plane + 2'd1;
+      written_rows <= PLANE_ENDED;
     end else if (queue_drained) begin
       written_rows <= PLANE_ENDED;
     end else begin
@@ -262,6 +270,9 @@ module dsr_plane_writer
 
   plane_after_end: assert property (@(posedge clk) disable iff (!rst_n)
     plane_begin |-> plane_ended && !plane_open);
+
+  empty_plane_after_end: assert property (@(posedge clk) disable iff (!rst_n)
+    empty_plane |-> plane_ended && !closing);
 
   close_without_beat: assert property (@(posedge clk) disable iff (!rst_n)
     pix_close |-> !pix_valid);
