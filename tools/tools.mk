@@ -18,4 +18,4 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 ROUTER_RUN = $(ROUTER) -exit -no_init -no_splash -threads $(ROUTER_THREADS)
 
 # sky130 reference
-SKY130_REFERENCE_SYNTH = gatesyn tools/synth_sky130.tcl
+SKY130_REFERENCE_SYNTH = $(SYNTH) tools/synth_sky130.tcl
