@@ -46,14 +46,16 @@
       "+test=workload",
       "+test=registers",
       "+test=resets",
-      "+test=resets +seed=7",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=framing",
       "+test=stalls",
+      "+test=stalls +seed=3",
       "+test=range",
       "+test=geometry",
       "+test=stacks",
       "+test=credit"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/dsr_reference.sv",

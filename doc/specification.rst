@@ -150,7 +150,10 @@ Taps and edge rules
 
 Let u_int, v_int be the integer parts of u and v (v_int by floor, so it is
 negative for negative v), and fu, fv, fw the top ``FRACTION_BITS`` (F) bits of
-the three 16-bit fractions, truncated. ``FRACTION_BITS`` is 8.
+the three 16-bit fractions, truncated. ``FRACTION_BITS`` is 10. The plan
+allowed 6 to 10 and asked for the width that brings a lane nearest its
+estimate of 17,000 cells, which the trial synthesis in ``runs/README.rst``
+found at 10.
 
 * Columns: for u_int below 63 the taps lie in columns u_int and u_int+1. For
   u_int of 63 or more both taps are column 63, the lane's last column, so no
@@ -185,7 +188,11 @@ levels, each rounded to 16 bits before the next:
 
 The hardware forms each lerp as a x 2^F + b x f - a x f in a single carry-save
 tree with one final adder, because a subtraction ahead of the multiply does
-not fit one cycle in IHP SG13G2, whose library has no full-adder cell.
+not fit one cycle in IHP SG13G2, whose library has no full-adder cell. The
+sum is regrouped as a + sum over j of 2^j x (f[j] ? b : a), since
+a x (2^F - f) = a x ~f + a. That gives F+1 rows of 2:1 multiplexers, no
+negative term and no correction constant, and the rounding constant is
+spread over the low columns so that no column grows taller.
 
 Output stream
 ~~~~~~~~~~~~~

@@ -17,6 +17,10 @@ sdc = ["constraints/dsr_lane/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# the top's FIFOs, for the top's testbench in which the lane is tested
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 # port budgets: the top registers both ends of every lane connection
 [[timing.port]]
 name = ["pix_*", "cfg_*", "vox_*", "stat_*"]

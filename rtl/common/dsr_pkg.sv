@@ -1,7 +1,7 @@
 package dsr_pkg;
 
   // interpolation fraction width, 6 to 10 accepted
-  localparam int FRACTION_BITS = 8;
+  localparam int FRACTION_BITS = 10;
 
   // walker coordinates
   localparam int COORD_FRACTION = 16;

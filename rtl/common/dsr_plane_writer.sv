@@ -61,8 +61,13 @@ module dsr_plane_writer
   assign close = pix_close && plane_open;
 
   // a plane cut short before the lane's first beat arrives is begun and
-  // ended at once, so that every lane counts the same planes
-  assign empty_plane = pix_close && pix_first && !plane_open;
+  // ended in the lane too, so that every lane counts the same planes; it
+  // waits until the queue holds no word of the previous plane, because
+  // those words are written by the plane number
+  logic empty_request;
+  logic empty_pending;
+
+  assign empty_request = pix_close && pix_first && !plane_open;
 
   // bank port
   logic        pop;
@@ -78,6 +83,8 @@ module dsr_plane_writer
   // words of a closed plane's partial segment are popped but not written,
   // because their row is not counted and may be read at once
   assign discard = closing && written_rows[5:0] == receive_row;
+
+  assign empty_plane = (empty_request || empty_pending) && queue_count == 5'd0 && !closing;
 
   assign bank_write_address = {written_rows[5:1], write_word};
 
@@ -100,7 +107,9 @@ module dsr_plane_writer
     if (!rst_n) begin
       plane_open <= 1'b0;
       closing <= 1'b0;
+      empty_pending <= 1'b0;
     end else begin
+      empty_pending <= (empty_request || empty_pending) && !empty_plane;
       if (plane_begin) begin
         plane_open <= 1'b1;
       end else if (close || plane_received) begin
@@ -247,7 +256,7 @@ module dsr_plane_writer
     endcase
   end
 
-  assign credit_ready = queue_count == 5'd0 && !closing && row_free
+  assign credit_ready = queue_count == 5'd0 && !closing && !empty_pending && row_free
                         && (plane_open ? receive_beat == 4'd0 : plane_ended);
 
   // pix_close withdraws the credit, which may be for the closed plane's next row

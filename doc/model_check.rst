@@ -1,0 +1,598 @@
+Lane protocol model check
+=========================
+
+The lane memory protocol of ``specification.rst`` (sections Slab buffer, Lane
+memory protocol, Row credit, Framing and Stacks) is checked with two Murphi
+models in ``model/``, explored by Rumur. ``lane_protocol.m`` follows the
+messages between the top and two lanes. ``scheduler_pipeline.m`` follows lane
+0 cycle by cycle, with the register stages between the plane writer and the
+gather scheduler, the straddled gather and the stops on ``vox_ready``. Both are
+reduced to the smallest sizes at which the writer and the gathers contend for
+the same rows. In both, a message that arrives in a state that does not expect
+it is an error.
+
+Message model
+-------------
+
+The model contains the top's pixel distribution, slab sequencer and voxel
+alignment, and in each lane the plane writer, the gather scheduler and the
+lane's FIFO. Each rule is one message or one step of one agent, and the rules
+interleave freely. Messages from the top reach all lanes in order and at once,
+because every lane port has the same register delay. The top reads a lane's
+credit, watermarks and voxels as they are, so staleness is left to the cycle
+model.
+
+* The camera sends beats, a ``cam_first`` at any beat of a plane or after its
+  last row, and start commands at any time. Beats after the last row are
+  dropped in the top and reach no lane, so a long plane is a late
+  ``cam_first``.
+* The top forwards a segment only on the lane's credit. An early
+  ``cam_first`` sends ``pix_close`` to every lane, with ``pix_first`` to each
+  lane that has had no beat of the plane, and the beat is held until the next
+  plane may begin. Every plane gets one slab start in plane order, an empty
+  one for the first plane of a stack. A stack takes 1 to 3 planes.
+* The writer raises credit when rule 2 allows its next row and its write
+  queue is empty, and keeps W tagged with the plane number modulo 4.
+* The gather scheduler walks a row sequence chosen freely for each slab and
+  shared by all lanes. A row out of range or below C gives a zero voxel.
+  Every other voxel waits for rule 1, reads rows v and v+1 of both planes and
+  sets C.
+* The frame writer pops all FIFOs together and may stop at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - no read before the write
+     - a gather reads row x of plane q only when the row is complete or plane
+       q has ended in that lane
+   * - no read after an overwrite
+     - no gather reads row x of plane q once the writer of plane q+2 has taken
+       row x
+   * - no read under a write
+     - no gather reads a row whose segment is still arriving or in the write
+       queue
+   * - no overwrite of a needed row
+     - the writer takes row r of plane p only when no later gather of slab
+       p-1 can read row r of plane p-2
+   * - order
+     - every word leaves the top with the same voxel index in every lane, in
+       order, and the top's ``vox_last`` rule marks exactly the last word of
+       each slab
+   * - numbering
+     - lanes and top number every plane alike, slabs start in plane order and
+       both tag differences stay within one of the slab or plane asked about
+   * - no deadlock
+     - liveness: from every state the block can reach a state in which the
+       camera has stopped between stacks and no slab, segment or voxel is
+       left
+   * - reach
+     - cover statements for each scenario of interest, among them
+       ``pix_close`` with a partial and with a complete segment,
+       ``pix_first`` with ``pix_close``, the next stack's first plane while
+       the last slab runs, and a zero voxel below C
+
+Cycle model
+-----------
+
+The cycle model has one rule, which is one edge of ``clk``. Its parameters are
+the inputs of that cycle: the camera (idle, beat or ``cam_first``), whether the
+FIFO has the threshold of free words, whether the frame writer takes the
+slab's last word, and the walker's next position (row, straddle, last of the
+slab). It contains lane 0 and the top's logic towards it. The other three
+lanes' segments appear only as camera beats between lane 0's segments, so that
+lane 0's next segment comes 8 beats after its last one. Every plane may begin
+a stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - registers in the model
+   * - top pixel and configuration outputs to the lane logic
+     - top output register and lane input register
+   * - ``pix_ready`` to the top's check
+     - lane output register, top input register, then a copy 4 cycles older
+   * - W to the gather scheduler
+     - one register stage (none in the ``scheduler_direct`` run)
+   * - C to the plane writer
+     - one register stage (none in the ``scheduler_direct`` run)
+   * - ``vox_ready``
+     - top output register set from the FIFO level before the edge, lane
+       input register
+   * - gather issue to the lane's output register
+     - 6 edges, 7 for a straddled gather and 6 for a zero voxel
+   * - lane output to the FIFO
+     - top input register, then the FIFO write
+
+A word enters the write queue in the edge after its beat reaches the lane's
+input register and the bank port writes one word an edge. W counts a row at
+the edge that writes its last word. C takes the row of a gather at the edge of
+its first read, and 64 at the issue of the slab's last voxel. The second read
+of a straddled gather follows in the next edge whatever ``vox_ready`` does,
+and no voxel issues in that slot.
+
+Every read and write is checked at the edge at which it happens, against the
+writer's registers before that edge, with the same properties as the message
+model. The cycle model also checks that a segment's first beat finds
+``pix_ready`` high, that the write queue never exceeds one segment's beats plus
+one word (17 words at 16 beats), that voxels reach the output register in
+issue order, and how many words reach the FIFO after its last cycle with the
+threshold of free words.
+
+The file runs three times. ``scheduler_pipeline`` is the model as written.
+``scheduler_direct`` connects both watermarks without a register.
+``scheduler_stream`` follows every voxel through the pipeline for the order
+and FIFO checks, at 2 rows, without early ``cam_first`` and with a
+``pix_ready`` copy 1 cycle old. The other two runs follow only each slab's
+last voxel, which is all that the slab sequencing and so the watermarks depend
+on, and they check liveness.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - design
+     - ``lane_protocol``
+     - ``scheduler_pipeline``, ``scheduler_direct``
+     - ``scheduler_stream``
+   * - lanes
+     - 4
+     - 2
+     - lane 0, with 3 lanes' beats
+     - lane 0, with 3 lanes' beats
+   * - rows per plane
+     - 64
+     - 4
+     - 3
+     - 2
+   * - beats per segment
+     - 16
+     - 2
+     - 2
+     - 2
+   * - words per beat
+     - 2
+     - a segment is written in one step
+     - 2
+     - 2
+   * - voxels per slab
+     - ROWS x STEPS x COLUMNS
+     - 2
+     - any number
+     - any number
+   * - planes per stack
+     - 1 to 65,535
+     - 1 to 3
+     - any
+     - any
+   * - FIFO
+     - 256 words, ``vox_ready`` low below 32 free
+     - 2 words
+     - level free, threshold 32
+     - level free, threshold 32
+   * - ``pix_ready`` copy age
+     - up to 4 cycles
+     - none
+     - 4 cycles
+     - 1 cycle
+   * - wait after ``pix_close``
+     - 8 cycles
+     - none
+     - 8 cycles
+     - no early ``cam_first``
+
+Two lanes are needed because lane 0 always has the first beat of a plane and
+gives the credit that the top waits for, so the faults of ``pix_close`` show
+only in a second lane. Two beats are the fewest that leave a partly received
+segment. At 3 rows a gather at row 0 needs rows 0 and 1 while the writer still
+has row 2 to write, and a gather at row 1 releases row 0 to the next plane's
+writer while rows 1 and 2 are still read, so writer and gathers overlap on one
+plane pair under both rules. The message model runs at 4 rows, where a gather
+also releases two rows at once, because it costs 6 s. The cycle model runs at
+3, where its liveness check takes 75 s against 234 s at 4 rows. Two voxels a
+slab are enough for a gather followed by a zero voxel below C, and stacks of
+1, 2 and 3 planes give a stack of empty slabs only, one real slab, and a
+writer that waits for C of a real slab.
+
+The cycle model keeps four segments to a row. With two, lane 0's next segment
+comes 4 beats after its last, and the top takes a credit that its 4-cycle-old
+copy still shows after the lane has lowered it. That failure comes from the
+reduced row alone. At 64 beats a row the next segment is at least 48 beats
+away.
+
+What the models leave out
+-------------------------
+
+* Resets, the register port and the walker's parameters. The walk is any row
+  sequence, and ``cfg_valid`` writes are not modelled.
+* Columns. Reads and writes are checked by row, so a read and a write of one
+  row in one edge count as a meeting whether or not the words are the same.
+  The second word of a straddled gather is the same row.
+* Pixel and voxel values. Data is checked as the plane that a row of the bank
+  holds.
+* The FIFOs' read-ahead stages and the east output register. The frame
+  writer is free.
+* In the message model, all timing, including the credit copy, the wait
+  after ``pix_close`` and the write queue depth.
+* In the cycle model, lanes 1 to 3 and so ``pix_first`` with ``pix_close``,
+  which never goes to lane 0, and stack lengths.
+* In ``scheduler_stream``, early ``cam_first`` and liveness.
+
+Decisions
+---------
+
+The models had to settle the following points, which the specification leaves
+open or which the findings below change. Each is checked as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - decision in the models
+   * - when a plane begins in the top
+     - when its first beat is forwarded to lane 0, which needs lane 0's
+       credit, so the slab request follows that beat
+   * - C(s) before the slab's first gather
+     - 0, so the writer of plane s+1 waits for a gather above row 0 or for
+       the slab's end
+   * - when a slab counts as ended in the lane
+     - at the issue of its last voxel. A straddled last gather still reads in
+       the next edge, which is safe because a credit becomes a bank write 5
+       edges after it is raised at the earliest
+   * - when W counts a row
+     - at the edge that writes the row's last word
+   * - a zero voxel
+     - takes one issue slot and the 6-edge pipeline like a gather, with no
+       bypass
+   * - the top's slab end
+     - when the slab's last word leaves the FIFO, after any delay of the
+       frame writer
+   * - ``STACK_PLANES`` of a stack
+     - taken when the stack's first ``cam_first`` is accepted (see M-7)
+   * - a stack ended by a short plane with no start pending
+     - the held beat is dropped
+   * - rows of a closed plane that never arrived
+     - read as they are, which the check accepts because the plane has ended
+   * - the camera's stop for the liveness check
+     - only between stacks, so the check includes finishing every stack
+
+Results
+-------
+
+Rumur 2025.02.02 generated each verifier, and cc 12.4 compiled it with
+``-O2 -mcx16``. Each ran on 4 threads with ``--deadlock-detection off``, since
+the clocked model always has a next state and the liveness property stands in
+for the deadlock check. The command is ``make model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``lane_protocol``
+     - 473,932
+     - 1,852,212
+     - 6 s
+     - no error, 10 covers hit
+   * - ``scheduler_pipeline``
+     - 480,752
+     - 3,832,864
+     - 74 s
+     - no error, 8 covers hit
+   * - ``scheduler_direct``
+     - 444,708
+     - 3,255,536
+     - 67 s
+     - no error, 8 covers hit
+   * - ``scheduler_stream``
+     - 4,620,080
+     - 27,264,536
+     - 76 s
+     - no error, 8 covers hit
+
+The liveness check takes most of the time of ``scheduler_pipeline`` and
+``scheduler_direct``. The whole target took 3 minutes 53 seconds.
+
+``make model-counterexamples`` runs the models once for each finding with one
+rule changed, either to the reading of the specification that the finding
+shows to fail or to one step below a specified margin, and passes only when
+the counterexample is found again. These runs use one thread, so that the search
+order and the trace are the same every time, and their covers are taken out,
+so that a liveness failure is reported on its own. The states are those
+explored up to the error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the model
+     - error
+     - states
+   * - ``close-ignored``
+     - ``pix_close`` alone to every lane, ignored where no plane is open
+     - lane and top number the plane differently
+     - 396
+   * - ``close-begins-next``
+     - ``pix_close`` alone, which begins and ends the next plane where none
+       is open
+     - consumed-row tag outside its window
+     - 90,336
+   * - ``empty-plane-at-once``
+     - ``pix_first`` with ``pix_close`` begins and ends the plane at once
+     - ``pix_first`` with ``pix_close`` inside a plane
+     - 167,092
+   * - ``close-at-once``
+     - a closed plane counts 64 rows while a complete segment is still queued
+     - gather reads a row under write
+     - 693
+   * - ``close-keeps-credit``
+     - ``pix_ready`` stays high through ``pix_close``
+     - plane begins before the last plane's slab has started
+     - 324
+   * - ``first-beat-lane-0``
+     - after ``pix_close`` the next plane begins on lane 0's credit alone
+     - ``pix_close`` while a close is pending
+     - 1,700
+   * - ``no-empty-slab``
+     - no slab start for the first plane of a stack
+     - liveness violated
+     - 774
+   * - ``close-wait-7``
+     - the top waits 7 cycles after ``pix_close``
+     - segment without row credit
+     - 19,657
+   * - ``fifo-threshold-10``
+     - ``scheduler_stream`` with a FIFO threshold of 10 words
+     - voxel FIFO overflows
+     - 1,137,998
+
+Findings
+--------
+
+M-1 to M-6 are faults that a counterexample showed, M-7 and M-8 points that
+the models had to decide. Each names the test that should cover it, in the
+terms of the testbench runs of ``verification.rst``.
+
+M-1 Which plane ``pix_close`` ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``pix_close`` alone, a lane whose plane has ended cannot tell whether the
+close is for that plane or for one that has begun in the top but not yet in
+the lane. Both readings fail.
+
+* ``close-ignored``: plane 0 of a 2-plane stack is closed after lane 0's
+  first beat, and lane 1, which has had no beat of it, ignores the close. The
+  held beat begins plane 1, and lane 1's first segment carries ``pix_first``,
+  which lane 1 counts as plane 0 where the top counts plane 1.
+* ``close-begins-next``: a one-plane stack is closed in its last row after
+  lane 0's segment and before lane 1's. Once that segment is written lane 0
+  has all rows, takes the close for the next plane and runs one plane ahead
+  of the top.
+
+The current text of Framing, in which a lane that has had no beat of the
+plane gets ``pix_first`` with ``pix_close``, resolves this, and the model
+checks that rule. Tests: framing test "early ``cam_first`` before lanes 1 to 3
+have a beat of the plane", and framing test "early ``cam_first`` inside lane
+1's segment of row 63, after lane 0's".
+
+M-2 ``pix_first`` with ``pix_close`` while the last row is still written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 3's last segment of a plane ends at beat 63 of row 63, and the next
+plane's first beat may follow at once. An early ``cam_first`` in the next 15
+beats reaches lane 3 as ``pix_first`` with ``pix_close`` while up to 16 words
+of row 63 are still in its write queue. If the lane begins and ends the new
+plane at once, W moves to the new plane with the old plane's last row
+incomplete, and the rest of that row is written under the new plane's number.
+
+Trace (``empty-plane-at-once``): a stack of 2 planes, plane 0 complete, lane
+1's row 3 segment still queued. Plane 1 begins on lane 0's credit and is
+closed after lane 0's first beat. Lane 1 gets ``pix_first`` with
+``pix_close`` with its plane still open.
+
+Proposed fix, in Framing: "A lane that has not yet had a beat of the plane
+gets ``pix_first`` with ``pix_close`` and, once its write queue has drained,
+counts the plane as begun and ended." Test: framing test "early ``cam_first``
+on beats 1 to 15 of row 0, the plane following the last one without a gap",
+with rows 62 and 63 of the previous plane used by the slab.
+
+M-3 A plane closed with a complete segment in the write queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that has received all 16 beats of a segment still writes its words for
+up to 16 cycles. If ``pix_close`` in that time makes the plane count 64 rows
+at once, rule 1 lets a gather read the row that is being written.
+
+Trace (``close-at-once``): in a stack of 2 planes, plane 0 is closed after
+lane 0's first beat. Plane 1 begins, lane 0 receives its whole row 0 segment,
+and ``cam_first`` follows. Lane 0 counts plane 1 as ended with the segment
+still queued. Slab 1 starts, and lane 0's gather at row 0 reads row 0 of
+plane 1 under the write.
+
+Proposed fix, in Framing: "A lane drops a partly received segment, writes a
+completely received one, and counts the closed plane as 64 rows once that
+segment's last word is written." Test: framing test "early ``cam_first`` on
+the beat after a lane's sixteenth", with a slab that reads that row and a
+check that no bank word is read and written in one cycle.
+
+M-4 Credit across ``pix_close``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row credit says that the lane keeps ``pix_ready`` high until the segment's
+first beat and that an early credit is never withdrawn. A credit raised for
+row r+1 of the closed plane would then stand for row 0 of the next plane,
+whose rule 2 asks about a different slab.
+
+Trace (``close-keeps-credit``): in a stack of 2 planes lane 0 writes row 0 of
+plane 0 and raises credit for row 1. ``cam_first`` closes plane 0, and the top
+forwards plane 1 on that credit while slab 0 has not started, so the top has
+two slab requests and lane 0 takes row 0 of plane 1 against rule 2.
+
+Proposed fix, in Row credit: "``pix_close`` withdraws ``pix_ready`` in every
+lane. The lane raises it again when rule 2 allows row 0 of the next plane."
+The sentence on the copy then reads "an early credit is withdrawn only by
+``pix_close``, which the top covers by its wait (see Framing)". Test: credit
+test "early ``cam_first`` while a lane holds credit for its next row and the
+slab that frees row 0 has not started".
+
+M-5 A second ``pix_close`` while the first waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With M-3, a lane can hold a close until its queue drains. The top forwards the
+next plane on lane 0's credit alone, so a second early ``cam_first`` can reach
+a lane that still holds the first close. A lane would then need a queue of
+closes whose depth depends on timing.
+
+Trace (``first-beat-lane-0``): a stack of 2 planes begins, lanes 0 and 1
+receive their row 0 segments, and ``cam_first`` closes plane 0 with both
+segments queued.
+Lane 0 drains and gives credit for row 0 of the next plane, which begins, and
+the next beat is again ``cam_first``. Lane 1 receives the second close with the
+first still waiting.
+
+Proposed fix, in Framing: "The top then waits 8 cycles and forwards the next
+plane's first beat only once every lane gives credit for row 0 of the new
+plane." Every write queue is then empty, and each lane holds at most one close.
+Test: framing test "two early ``cam_first`` in a row, the first on the beat
+after lane 3's sixteenth".
+
+M-6 The wait after ``pix_close`` is exact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pix_close`` enters the top's output register at edge t and lowers lane 0's
+``pix_ready`` at edge t+2. The top's input register holds the low level from
+edge t+3, and a copy 4 cycles older from edge t+7. A first beat forwarded at
+edge t+8 therefore sees the withdrawn credit, and one at edge t+7 may not.
+
+Trace (``close-wait-7``): lane 0 writes row 0 of plane 0, and its queue
+empties with rule 2 allowing row 1 at the edge at which ``pix_close`` reaches
+its input register, so ``pix_ready`` is high for one cycle. With a wait of 7 the top sees that pulse
+in its old copy and forwards the next plane, whose first segment finds no
+credit.
+
+Proposed fix, in Framing: "The wait is counted from the cycle in which
+``pix_close`` leaves the top, and the copy of ``pix_ready`` is at most 4
+cycles older than the top's input register." The wait applies to the first
+beat of the next plane whatever brings it, also a later ``cam_first`` after a
+short last plane has ended the stack and its held beat was dropped. Tests:
+credit test "lane 0's credit rises in the cycle of ``pix_close``", and framing
+test "short last plane, start command and ``cam_first`` within 8 cycles".
+
+M-7 When ``STACK_PLANES`` is taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stacks says that ``STACK_PLANES`` and the geometry are copied when the
+stack's first slab starts, after the previous stack's last slab has left. A
+stack that follows without a gap begins while that slab still runs, and the
+top must know its plane count at the next ``cam_first``. A register write in
+that window is also made during the stack and yet takes effect in it. The
+models take ``STACK_PLANES`` at the stack's first ``cam_first``.
+
+Proposed fix, in Stacks: "``STACK_PLANES`` and the geometry registers are
+copied into the active set when the stack's first ``cam_first`` is taken. The
+lanes' parameters are written from the active set before the stack's first
+slab starts." Test: stacks test "``STACK_PLANES`` of 1 written between a
+stack's first ``cam_first`` and its first slab start, with the previous
+stack's last slab still running".
+
+M-8 C before the first gather
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane memory protocol defines C(s) as the row of the latest gather issued, and
+so leaves it undefined until the slab's first gather. The models use 0, under
+which the next plane's writer waits for a gather above row 0. Proposed
+addition: "C(s) is 0 from the slab's start until its first gather." Test:
+stalls test "slab whose first voxels are zero voxels, with the camera ahead".
+
+Rules confirmed
+~~~~~~~~~~~~~~~
+
+* The empty slab of a stack's first plane is needed. Without it
+  (``no-empty-slab``) plane 0 of a 2-plane stack is closed in row 1, and the
+  held beat of plane 1 waits for credit for row 0, which rule 2 gives only
+  after slab 0 has started. Slab 0 never starts and the camera is held for
+  good. With the empty slab, every state drains.
+* Tags modulo 4 suffice. Both tag differences stay within one plane or slab
+  either side in every run, which needs three values and so more than one bit.
+* One register stage on each watermark crossing is safe, and so is none.
+* The write queue peaks at one segment's beats plus one word, 17 words at 16
+  beats.
+* At most 11 words reach a FIFO after the last cycle in which it had the
+  threshold of free words. Eight are already in the pipeline and the port
+  registers, and three issue before the lane's ``vox_ready`` register falls.
+  A threshold of 10 overflows (``fifo-threshold-10``), and 32 leaves 21 words
+  spare.
+* Voxels reach the lane's output register in issue order, with a straddled
+  gather at edge 7 and no bypass for zero voxels.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - scenario and check
+     - finding
+   * - framing test: early ``cam_first`` before lanes 1 to 3 have a beat
+     - ``cam_first`` on beats 1 to 47 of row 0, then a full plane. The next
+       slabs' voxels are exact.
+     - M-1
+   * - framing test: early ``cam_first`` inside lane 1's segment of row 63
+     - lane 0 has all 64 rows when the close arrives. The next slabs' voxels
+       are exact.
+     - M-1
+   * - framing test: early ``cam_first`` on beats 1 to 15 of row 0
+     - the plane follows the last one without a gap, so lane 3 still writes
+       row 63. Voxels that use rows 62 and 63 are exact.
+     - M-2
+   * - framing test: early ``cam_first`` after a lane's sixteenth beat
+     - a running slab reads that row. No bank word is read and written in
+       one cycle, and the row's voxels are exact.
+     - M-3
+   * - credit test: early ``cam_first`` with a credit for the next row
+     - ``vox_ready`` held low keeps slab (q-1, q) running, so rule 2 does not
+       allow row 0 of the next plane. Row 0 is not written before it does.
+     - M-4
+   * - framing test: two early ``cam_first`` in a row
+     - the first on the beat after lane 3's sixteenth, the second on the beat
+       after the held beat. The lanes count the same planes.
+     - M-5
+   * - credit test: lane 0's credit rises in the cycle of ``pix_close``
+     - the held beat waits for the credit for row 0 of the new plane.
+     - M-6
+   * - framing test: short last plane, then a new stack within 8 cycles
+     - the new plane's first segment finds credit.
+     - M-6
+   * - stacks test: ``STACK_PLANES`` written in the stack's first plane
+     - the stack takes the value in force at its first ``cam_first``.
+     - M-7
+   * - stalls test: a slab that starts with zero voxels
+     - the next plane's row 0 waits for a gather above row 0 or the slab's
+       end.
+     - M-8
+   * - stacks test: next stack while the last slab runs
+     - covered by the existing ``stacks`` run.
+     - empty slab
+   * - stalls test: ``vox_ready`` low with a full lane pipeline
+     - gathers every cycle until the FIFOs reach the threshold. At most 11
+       words arrive after it and no FIFO overflows.
+     - FIFO margin
+
+Running
+-------
+
+``make model`` (``mk/model.mk``) writes the verifiers, their C code and logs
+under ``build/model/`` and fails when a run finds an error, misses a cover or
+passes its 5-minute limit. It installs the Debian package ``rumur`` where the
+command is missing. ``make model-counterexamples`` reruns the counterexamples
+above. The constants at the head of each model select the rule variants and
+sizes, and the make file derives the other runs from them.

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the slow corner
+(slow_1p08V_125C), hold is the worst hold slack of the slow and fast corners,
+overflow is global-route overflow, DRC the router's markers, and area the
+standard-cell area without the macros. A dash means the run did not reach the
+stage that gives the figure. Runs that decided something have a record of
+their own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - L1
+     - lane
+     - 3f03d11
+     - global placement
+     - +0.317
+     - 0
+     - -0.23 (fast, before hold repair)
+     - -
+     - -
+     - 196,627 at placement start
+   * - T1
+     - top
+     - 900514c
+     - global placement
+     - +0.681
+     - 0
+     - -0.261 (slow, before hold repair)
+     - -
+     - -
+     - 122,657
+
+L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath.
+
+Interpolation fraction width
+----------------------------
+
+The lane was synthesized for each accepted ``FRACTION_BITS`` at the slow
+corner with the RTL of commit ``5a3c2f7`` and the datapath that followed it
+(run S1). Logic cells exclude buffers, ties and the four banks. Slack is the
+synthesis tool's own layout estimate after its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FRACTION_BITS
+     - logic cells
+     - logic area (um2)
+     - flops
+     - estimated slack (ns)
+   * - 6
+     - 8,120
+     - 139,936
+     - 1,543
+     - +0.268
+   * - 7
+     - 8,773
+     - 146,643
+     - 1,555
+     -
+   * - 8
+     - 9,924
+     - 156,828
+     - 1,567
+     - +0.012
+   * - 9
+     - 10,653
+     - 163,874
+     - 1,579
+     -
+   * - 10
+     - 11,254
+     - 170,443
+     - 1,591
+     - +0.225
+
+The plan's estimate is 17,000 cells per lane. Every accepted width stays well
+below it, and 10 comes nearest, so ``FRACTION_BITS`` is 10. The lane is about
+5,700 cells short of the estimate because its control is smaller than planned
+(1,591 flops against about 3,000). No logic was added to reach the estimate.
+The top's own logic is 3,299 cells in run T1 against an estimate of 13,000,
+for the same reason: its registers and FIFO control are what the function
+needs.
