@@ -300,7 +300,8 @@ with the plane or slab that it refers to (tags count modulo 4):
   counts as 64 rows.
 * consumed rows C(s): the rows of plane s-1 that slab s will not read again.
   Gathers of a slab run in order of non-decreasing v (see Row order), so C(s)
-  is the v_int of the latest gather issued. An ended slab counts as 64.
+  is the v_int of the latest gather issued, and 0 before the slab's first
+  gather. An ended slab counts as 64.
 
 Rules:
 
@@ -324,11 +325,12 @@ the credit only there and holds the camera only at segment boundaries. The
 credit is for the lane's next row: row r+1 of its current plane, or row 0 of
 the next plane once the current one has ended. The lane raises it when rule 2
 allows that row and its write queue is empty, and keeps it high until the
-segment's first beat arrives. A segment's 32 words arrive in 16 beats and the
+segment's first beat arrives or ``pix_close`` withdraws it, since it may
+have been given for the closed plane's next row. A segment's 32 words arrive in 16 beats and the
 write port takes one word a cycle, so the queue peaks at 17 words and never
 overflows, however late the top sees ``pix_ready``. The top uses a copy of
 ``pix_ready`` that is up to 4 cycles old, which is safe because a lane's next
-segment is at least 48 beats away and an early credit is never withdrawn.
+segment is at least 48 beats away and a credit is withdrawn only by a close.
 
 Framing
 ~~~~~~~
@@ -341,15 +343,21 @@ Framing is checked in the top, which counts beat and row of the plane.
   the short plane. The lanes close the plane as if all 64 rows had been
   written and drop a partly received segment. A lane that has not yet had a
   beat of the plane gets ``pix_first`` with ``pix_close`` and counts the plane
-  as begun and ended, so every lane counts the same planes. The top then waits 8 cycles and
-  forwards the held beat with ``pix_first`` only once lane 0 gives credit for
+  as begun and ended, so every lane counts the same planes. A lane counts a
+  closed plane as ended only once the complete rows still in its write queue
+  are written, and begins and ends a plane that it has not seen only once its
+  queue holds no word of the previous plane. The top then waits 8 cycles,
+  counted from the cycle after the one in which its ``pix_close`` register is
+  set, and forwards the held beat with ``pix_first`` only once lane 0 gives credit for
   row 0 of the new plane. Voxels of the closed plane's slabs that use rows it
   never received take whatever the bank held and are unspecified. Their
   number and order are not.
 * Beats after row 63 without a ``cam_first`` are dropped and counted.
 * After any reset of the core, beats are dropped until the next ``cam_first``.
 
-The last plane of a stack that ends short ends the stack in the same way.
+The last plane of a stack that ends short ends the stack in the same way,
+and the 8-cycle wait then applies to the ``cam_first`` that begins the next
+stack.
 
 Lane pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,3 +104,61 @@ check-lane-bad: $(LANE_BUILD)/placed.odb
 	  grep -q "^FAIL $$item:" $(LANE_BUILD)/bad/check.log || { echo "check-lane-bad: $$item was not caught" >&2; exit 1; }; \
 	done < $(lane_bad_case)/expected.txt
 	@echo "check-lane-bad: the check failed the faulty lane on every expected item"
+
+# clock tree, routing, GDS and views
+lane_route_flow := $(lane_flow) flow/$(LANE)/route_config.tcl
+lane_macros := RM_IHPSG13_2P_1024x32_c2_bm_bist
+lane_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+lane_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+lane_lef := $(lane_platform)/lef/sg13g2_tech.lef $(lane_platform)/lef/sg13g2_stdcell.lef $(lane_macros:%=$(lane_sram)/lef/%.lef)
+lane_gds := $(lane_platform)/gds/sg13g2_stdcell.gds $(lane_macros:%=$(lane_sram)/gds/%.gds)
+
+# pictures come from OpenROAD, which reads the DEF; with its gui for the heat map, so a time limit guards the session
+LANE_PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout -k 10 600 openroad -gui -no_init -no_splash -threads $(ROUTER_THREADS)
+LANE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts-lane groute-lane route-lane gds-lane views-lane
+cts-lane: $(LANE_BUILD)/cts.odb
+groute-lane: $(LANE_BUILD)/groute.odb $(LANE_BUILD)/groute.png
+route-lane: $(LANE_BUILD)/final.odb
+gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
+
+$(LANE_BUILD)/cts.hash: $(LANE_BUILD)/placed.odb lane-hashes
+	$(call lane_hash,$< flow/$(LANE)/cts.tcl $(lane_route_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash
+	$(call lane_stage,cts,$(ROUTER_RUN) flow/$(LANE)/cts.tcl)
+
+$(LANE_BUILD)/groute.hash: $(LANE_BUILD)/cts.odb lane-hashes
+	$(call lane_hash,$< flow/$(LANE)/groute.tcl $(lane_route_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/groute.odb: $(LANE_BUILD)/groute.hash
+	$(call lane_stage,groute,$(ROUTER_RUN) flow/$(LANE)/groute.tcl)
+
+$(LANE_BUILD)/groute.png: $(LANE_BUILD)/groute.odb flow/$(LANE)/picture.tcl
+	$(call lane_stage,groute_picture,PICTURE_DEF=$(LANE_BUILD)/groute.def PICTURE=$@ PICTURE_CONGESTION=$(LANE_BUILD)/reports/groute_congestion.rpt $(LANE_PICTURE_RUN) flow/$(LANE)/picture.tcl)
+
+$(LANE_BUILD)/route.hash: $(LANE_BUILD)/groute.odb lane-hashes
+	$(call lane_hash,$< flow/$(LANE)/route.tcl $(lane_route_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.hash
+	$(call lane_stage,route,$(ROUTER_RUN) flow/$(LANE)/route.tcl)
+	@test ! -s $(LANE_BUILD)/reports/route_drc.rpt || { echo "route-lane: the router left violations, see $(LANE_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
+
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/route.odb lane-hashes
+	$(call lane_hash,$< flow/$(LANE)/finish.tcl $(lane_route_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash
+	$(call lane_stage,finish,$(ROUTER_RUN) flow/$(LANE)/finish.tcl)
+
+# the kit's cell and bank layouts merged into the routed DEF
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/common/stream.py
+	$(call lane_stage,gds,$(LANE_PYTHON) flow/common/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
+	  --tech $(lane_platform)/sg13g2.lyt --lef $(lane_lef) --gds $(lane_gds) --out $@)
+
+$(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/$(LANE)/picture.tcl
+	$(call lane_stage,final_picture,PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE=$@ $(LANE_PICTURE_RUN) flow/$(LANE)/picture.tcl)
+
+# views for the top, one session a corner, from the top's own rule
+views-lane: $(LANE_BUILD)/final.odb
+	@$(MAKE) --no-print-directory lane-views LANE_VIEW_DB=$(LANE_BUILD)/final.odb
