@@ -19,3 +19,6 @@ ROUTER_RUN = $(ROUTER) -exit -no_init -no_splash -threads $(ROUTER_THREADS)
 
 # sky130 reference
 SKY130_REFERENCE_SYNTH = $(SYNTH) tools/synth_sky130.tcl
+
+# options of laypnr's own for the clock tree, sourced by the tree stage
+ROUTER_TREE_HOOK = tools/tree_options.tcl
