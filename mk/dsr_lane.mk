@@ -124,10 +124,10 @@ route-lane: $(LANE_BUILD)/final.odb
 gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/placed.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/cts.tcl $(lane_route_flow),$(ROUTER_VERSION))
+	$(call lane_hash,$< flow/$(LANE)/cts.tcl $(ROUTER_TREE_HOOK) $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash
-	$(call lane_stage,cts,$(ROUTER_RUN) flow/$(LANE)/cts.tcl)
+	$(call lane_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/$(LANE)/cts.tcl)
 
 $(LANE_BUILD)/groute.hash: $(LANE_BUILD)/cts.odb lane-hashes
 	$(call lane_hash,$< flow/$(LANE)/groute.tcl $(lane_route_flow),$(ROUTER_VERSION))
@@ -143,7 +143,7 @@ $(LANE_BUILD)/route.hash: $(LANE_BUILD)/groute.odb lane-hashes
 
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.hash
 	$(call lane_stage,route,$(ROUTER_RUN) flow/$(LANE)/route.tcl)
-	@test ! -s $(LANE_BUILD)/reports/route_drc.rpt || { echo "route-lane: the router left violations, see $(LANE_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
+	@test ! -s $(LANE_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-lane: the router left violations, see $(LANE_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
 
 $(LANE_BUILD)/final.hash: $(LANE_BUILD)/route.odb lane-hashes
 	$(call lane_hash,$< flow/$(LANE)/finish.tcl $(lane_route_flow),$(ROUTER_VERSION))
@@ -152,8 +152,8 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash
 	$(call lane_stage,finish,$(ROUTER_RUN) flow/$(LANE)/finish.tcl)
 
 # the kit's cell and bank layouts merged into the routed DEF
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/common/stream.py
-	$(call lane_stage,gds,$(LANE_PYTHON) flow/common/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/$(LANE)/stream.py
+	$(call lane_stage,gds,$(LANE_PYTHON) flow/$(LANE)/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
 	  --tech $(lane_platform)/sg13g2.lyt --lef $(lane_lef) --gds $(lane_gds) --out $@)
 
 $(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/$(LANE)/picture.tcl

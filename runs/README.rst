@@ -41,8 +41,30 @@ their own in this folder.
      - -
      - -
      - 122,657
+   * - L2
+     - lane
+     - 845395a
+     - detailed route, GDS, sign-off timing
+     - +0.932
+     - 0
+     - +0.051 (fast)
+     - 3 gcell edges, 3 tracks
+     - 0
+     - 228,340
+   * - L3
+     - lane
+     - 845395a
+     - detailed route, GDS, whole sign-off
+     - +0.866
+     - 0
+     - +0.096 (fast)
+     - 3 gcell edges, 4 tracks
+     - 0, and 0 from the kit's deck
+     - 228,560
 
-L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath.
+L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2
+and L3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on extracted
+parasitics.
 
 Interpolation fraction width
 ----------------------------

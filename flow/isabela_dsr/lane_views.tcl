@@ -14,6 +14,14 @@ read_lef $cell_lef
 foreach macro $lane_macros { read_lef $sram_dir/lef/$macro.lef }
 read_db $::env(LANE_DB)
 
+# a routed lane has its clock tree, so its port budgets follow the tree
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set ::clock_tree_built $routed
+
 # the lane's own constraints less its port drivers, which would count a driver into every arc
 set source [open $root/constraints/dsr_lane/func.sdc]
 set text [read $source]
@@ -27,7 +35,16 @@ close $copy
 read_sdc $view_sdc
 
 source $rc_script
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set spef $block_view_dir/dsr_lane_$corner.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name dsr_lane_$corner $block_view_dir/dsr_lane_$corner.lib
 if {$corner eq "slow"} {
