@@ -81,7 +81,9 @@ idle between beats at any point.
 ``cam_ready`` falls only at the first beat of a lane segment (beat 16l of a
 row) and only when that lane has no credit for the segment, during a held
 early ``cam_first`` (see Framing), and while ``rst_n`` or its synchronizer
-holds the core in reset. With the standard grid below and no backpressure on
+holds the core in reset. Between two planes the next beat may be the
+first of a plane, which is the first beat of lane 0's segment, so there
+``cam_ready`` follows lane 0's credit. With the standard grid below and no backpressure on
 the voxel stream it never falls.
 
 Stacks

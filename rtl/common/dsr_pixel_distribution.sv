@@ -263,8 +263,11 @@ module dsr_pixel_distribution
   // The next state already counts the beat in the input register, so the
   // three candidates below cover the port beat of this cycle. Only the last
   // choice among them depends on cam_valid and cam_first.
+  // between planes the next beat may be a cam_first for lane 0, so lane 0's
+  // credit is asked for there too; a cam_first taken without it would have
+  // to be held, and cam_ready would fall inside lane 0's segment
   function automatic logic segment_allowed(input logic open, input logic [5:0] beat, input logic [LANES-1:0] lane_credit);
-    return !open || beat[3:0] != 4'd0 || lane_credit[beat[5:4]];
+    return open ? beat[3:0] != 4'd0 || lane_credit[beat[5:4]] : lane_credit[0];
   endfunction
 
   logic start_available;
