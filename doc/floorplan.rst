@@ -53,7 +53,10 @@ for each constant pin added, and every flop at the size of its scan twin.
      - 12,314
      - 196,627
 
-The core area is that area over 0.56 plus the four banks::
+The table above is from run L1, at ``FRACTION_BITS`` = 8. At 10 (run L4) the
+lane starts placement with about 212,000 um2 of cells, and the core below is
+sized for that area. The core area is that area over 0.56 plus the four
+banks (L1 figures shown)::
 
    A_core = 196,627 / 0.56 + 4 x 264,167 = 1,407,788 um2
 
@@ -67,17 +70,17 @@ core. Rounded to whole rows and sites:
    * - item
      - value
    * - core
-     - 1,453.44 x 967.68 um (3,028 sites, 256 rows)
+     - 1,468.32 x 979.02 um (3,059 sites, 259 rows)
    * - die
-     - 1,463.04 x 975.24 um, 1.500:1
+     - 1,477.92 x 986.58 um, 1.498:1
    * - core less banks
-     - 349,796 um2
+     - 380,846 um2
    * - starting utilization (L1)
-     - 56.2%
-   * - logic band, 967.68 - 2 x 385.37
-     - 196.94 um
-   * - channel, 1,453.44 - 2 x 685.49 less the right column's snap to the site grid
-     - 82.03 um
+     - 55.7%
+   * - logic band, 979.02 - 2 x 385.37
+     - 208.28 um
+   * - channel, 1,468.32 - 2 x 685.49 less the right column's snap to the site grid
+     - 96.91 um
 
 A channel of 200 um at 1.5:1 needs a core of 1,571 um width, which at 56% would
 hold 330,000 um2 of cells. The lane holds 196,627 um2, so the channel closes to

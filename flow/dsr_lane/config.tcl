@@ -3,8 +3,8 @@ set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set reset_port rst_n
 
 # outline, derived in doc/floorplan.rst
-set core_width 1453.44
-set core_height 967.68
+set core_width 1468.32
+set core_height 979.02
 set core_margin_x 4.80
 set core_margin_y 3.78
 

@@ -1,0 +1,13 @@
+# small layout pictures for the documents, made from the flow's full-size ones
+PICTURE_WIDTH ?= 640
+
+.PHONY: pictures
+pictures: doc/images/dsr_lane.png doc/images/isabela_dsr.png
+
+doc/images/dsr_lane.png: build/dsr_lane/final.png
+	@mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x -strip -colors 64 $@
+
+doc/images/isabela_dsr.png: build/isabela_dsr/final.png
+	@mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x -strip -colors 64 $@
