@@ -26,7 +26,7 @@ module isabela_dsr_tb;
   bit seeded = 1'b0;
   real period_ns = 9.615;
   real reg_period_ns = 40.0;
-  real watchdog_us = 1500.0;
+  real watchdog_us = 2500.0;
 
   // clocks
   logic clk = 1'b0;
@@ -299,11 +299,19 @@ module isabela_dsr_tb;
     end
   end
 
+  // cycle and word count at every vox_last
+  longint unsigned last_word_cycle[$];
+  int unsigned last_word_total[$];
+
   always @(posedge clk) begin
     if (word_offered && rst_n) begin
       received.push_back({offered_data, offered_last, 64'(cycle)});
       words_received++;
       words_total++;
+      if (offered_last === 1'b1) begin
+        last_word_cycle.push_back(cycle);
+        last_word_total.push_back(words_total);
+      end
       compare_words();
     end
     word_offered = 1'b0;
@@ -550,6 +558,12 @@ module isabela_dsr_tb;
   longint unsigned first_beat_cycle[$];
   int unsigned first_beat_words[$];
 
+  // transfers of the first two beats of each plane, by tag
+  longint unsigned start_cycle[int];
+  int unsigned start_words[int];
+  longint unsigned resume_cycle[int];
+  int unsigned resume_words[int];
+
   function automatic logic [15:0] pixel_value(int tag, int row, int column);
     logic [31:0] h = 32'(tag * 1000003 + row * 7919 + column * 104729) ^ 32'h9E37_79B9;
     h = h ^ (h >> 15);
@@ -584,7 +598,8 @@ module isabela_dsr_tb;
       if (!ready && monitors_on && !core_in_reset()) held_cycles++;
       if (!ready && monitors_on && rst_n && release_edges > RELEASE_GRACE && !hold_window &&
           beat % SEGMENT_BEATS != 0)
-        fail($sformatf("cam_ready is low at beat %0d of a row, inside a lane segment", beat));
+        fail($sformatf("cam_ready is low at beat %0d of row %0d of plane %0d, inside a lane segment", beat,
+                       camera_row, camera_tag));
       @(posedge clk);
       if (ready && rst_n) break;
       @(negedge clk);
@@ -620,15 +635,20 @@ module isabela_dsr_tb;
     logic [7:0] rows;
     logic [7:0] tail;
     logic [15:0] extra;
+    logic tight;
+    logic settle;
   } order_t;
 
   order_t orders[$];
   int planes_ordered = 0;
   int planes_sent = 0;
 
-  // rows complete rows, then tail beats of the next row or extra beats after row 63
-  function automatic void send_plane(int rows = PLANE_ROWS, int tail = 0, int extra = 0);
-    orders.push_back({8'(rows), 8'(tail), 16'(extra)});
+  // Rows complete rows, then tail beats of the next row or extra beats after row 63. A tight
+  // plane has no gap after its last complete row. A settled plane waits after its first beat
+  // until every expected word has been sent, so that its own slab is the one running.
+  function automatic void send_plane(int rows = PLANE_ROWS, int tail = 0, int extra = 0,
+                                     bit tight = 1'b0, bit settle = 1'b0);
+    orders.push_back({8'(rows), 8'(tail), 16'(extra), tight, settle});
     planes_ordered++;
   endfunction
 
@@ -646,13 +666,13 @@ module isabela_dsr_tb;
       @(negedge clk);
       while (orders.size() != 0) begin
         order = orders.pop_front();
-        camera_plane(order.rows, order.tail, order.extra);
+        camera_plane(order.rows, order.tail, order.extra, order.tight, order.settle);
         planes_sent++;
       end
     end
   end
 
-  task automatic camera_plane(int rows, int tail, int extra);
+  task automatic camera_plane(int rows, int tail, int extra, bit tight, bit settle);
     int tag = plane_tag++;
     camera_tag = tag;
     for (int r = 0; r < rows; r++) begin
@@ -660,19 +680,35 @@ module isabela_dsr_tb;
       for (int b = 0; b < ROW_BEATS; b++) begin
         camera_pause();
         camera_beat(beat_data(tag, r, b), r == 0 && b == 0, b);
+        if (r == 0 && b < 2) mark_start(tag, b, settle);
       end
-      row_gap(r);
+      if (!tight || r != rows - 1) row_gap(r);
     end
     camera_row = rows;
     for (int b = 0; b < tail; b++) begin
       camera_pause();
       camera_beat(beat_data(tag, rows, b), rows == 0 && b == 0, b);
+      if (rows == 0 && b < 2) mark_start(tag, b, settle);
     end
     for (int b = 0; b < extra; b++) begin
       camera_pause();
       camera_beat(beat_data(tag, PLANE_ROWS + b / ROW_BEATS, b % ROW_BEATS), 1'b0, b % ROW_BEATS);
     end
     previous_short = rows < PLANE_ROWS;
+  endtask
+
+  task automatic mark_start(int tag, int beat, bit settle);
+    if (beat == 1) begin
+      resume_cycle[tag] = cycle;
+      resume_words[tag] = words_total;
+      return;
+    end
+    start_cycle[tag] = cycle;
+    start_words[tag] = words_total;
+    if (settle) begin
+      while (model.expected.size() != 0) @(negedge clk);
+      camera_idle(40);
+    end
   endtask
 
   task automatic wait_camera(int tag, int row);
@@ -965,7 +1001,10 @@ module isabela_dsr_tb;
 
   // +test=framing
   task automatic test_framing();
+    settings_t s;
+    int early[4] = '{16, 17, 33, 47};
     int base;
+    int sent;
     start_up();
 
     // planes cut after rows 0, 1 and 40 and inside row 63, then a plane outside the stack
@@ -1010,6 +1049,75 @@ module isabela_dsr_tb;
     wait_drained("stack after the reset");
     check_counters("stack after the reset");
     check_status("stack after the reset");
+
+    // Closes that reach lanes with no beat of the plane, lane 3 still writing row 63, complete
+    // segments still queued under a running slab, and two closes in a row. The grid reads rows
+    // 0 and 1 first and rows 62 and 63 last, and a slab is short enough to settle between planes.
+    s = standard(23);
+    s.grid_size = 32'h0000_053F;
+    s.v_row_inc = 32'h000C_6666;
+    start_stack(s);
+    send_plane();
+    send_plane(PLANE_ROWS, 0, 0, 1'b1);
+    send_plane(0, 1);
+    send_plane(PLANE_ROWS, 0, 0, 1'b1);
+    send_plane(0, 15);
+    foreach (early[i]) send_plane(0, early[i]);
+    send_plane(63, 16);
+    send_plane(63, 24);
+    send_plane(0, 16, 0, 1'b0, 1'b1);
+    send_plane(0, 32, 0, 1'b0, 1'b1);
+    send_plane(0, 48, 0, 1'b0, 1'b1);
+    send_plane(1, 0, 0, 1'b1, 1'b1);
+
+    // In row 25 the slab has gathered above row 0, so lane 0's credit for the next plane is at
+    // hand and the second close reaches lanes 1 to 3 while the first one's segment is still queued.
+    // The grid reads that row.
+    send_plane(25, 32);
+    send_plane(0, 1);
+    send_plane(25, 48);
+    send_plane(0, 1);
+    send_plane(26, 0, 0, 1'b1);
+    send_plane(0, 1);
+    send_planes(2);
+    camera_wait();
+    wait_drained("closes against the lanes' queues");
+    check_counters("closes against the lanes' queues");
+    check_status("closes against the lanes' queues");
+
+    // a core reset while pix_close is on its way to the lanes
+    for (int delay = 0; delay < 6; delay++) begin
+      start_stack(standard(2));
+      base = plane_tag;
+      send_plane(1);
+      send_plane(0, 2);
+      while (!start_cycle.exists(base + 1)) @(negedge clk);
+      pulse_resets(CORE, 1.0 + delay * period_ns, 200.0);
+      camera_wait();
+      wait_drained($sformatf("core reset %0d cycles after an early cam_first", delay));
+    end
+
+    // The cam_first that cuts the last plane short begins the next stack and is itself cut at the
+    // next beat. The next stack's last plane is cut by a beat outside any stack, and the start for
+    // the stack after it is written only then.
+    start_stack(standard(2));
+    base = plane_tag;
+    sent = planes_ordered;
+    send_plane();
+    send_plane(20);
+    wait_camera(base, 5);
+    write_register(ADDR_STACK_PLANES, 2);
+    write_register(ADDR_CONTROL, 32'h1);
+    send_plane(0, 1);
+    send_plane(25);
+    send_plane(0, 1);
+    wait (planes_sent == sent + 5);
+    write_register(ADDR_CONTROL, 32'h1);
+    send_planes(2);
+    camera_wait();
+    wait_drained("stacks cut short");
+    check_counters("stacks cut short");
+    check_status("stacks cut short");
   endtask
 
   // +test=stalls
@@ -1017,6 +1125,7 @@ module isabela_dsr_tb;
     settings_t s;
     int base;
     int held;
+    int lasts;
     int unsigned words;
     start_up();
 
@@ -1083,6 +1192,94 @@ module isabela_dsr_tb;
     wait_drained("stall after the end of a walk");
     check_counters("stall after the end of a walk");
     check_status("stall after the end of a walk");
+
+    // the same with a walk whose last row is all zero voxels, the last gather being at row 61
+    s = standard(3);
+    s.v_start = 32'h0002_8000;
+    start_stack(s);
+    base = plane_tag;
+    words = words_total;
+    send_planes(3);
+    while (words_total < words + slab_words(s) - 150) @(negedge clk);
+    stall_hold = 1000000;
+    wait_camera(base + 2, 0);
+    held = held_cycles;
+    camera_wait();
+    if (held_cycles != held)
+      fail($sformatf("camera held %0d cycles in a plane whose rows were all free", held_cycles - held));
+    stall_hold = 0;
+    wait_drained("stall after a walk that ends in zero voxels");
+    check_counters("stall after a walk that ends in zero voxels");
+    check_status("stall after a walk that ends in zero voxels");
+    write_register(ADDR_STATUS, 32'h1 << RANGE_ERROR);
+
+    // Gathers at every cycle: even columns only and four steps a row, so that the walk outlasts
+    // the plane. The frame writer takes few words, then none, then a random share.
+    s = standard(2);
+    s.grid_size = 32'h0003_241F;
+    s.u_start = 32'h0000_4000;
+    s.u_col_inc = 32'h0002_0000;
+    s.w_step_inc = 32'h0000_2000;
+    start_stack(s);
+    base = plane_tag;
+    send_planes(2);
+    wait_camera(base + 1, 8);
+    ready_mode = 2;
+    stall_period = 13;
+    stall_length = 9;
+    wait_cycles(2000);
+    stall_hold = 700;
+    wait_cycles(1000);
+    ready_mode = 1;
+    stall_percent = 25;
+    camera_wait();
+    wait_drained("full lane pipelines");
+    ready_mode = 0;
+    check_counters("full lane pipelines");
+    check_status("full lane pipelines");
+
+    // Every slab begins with three rows of zero voxels and its first gather is at row 0. Slabs 2
+    // and 4 start late, behind the slab before them held in the FIFOs, so the camera already waits
+    // for row 0 of planes 3 and 5. Plane 2 is cut short, plane 4 is complete.
+    s = standard(6);
+    s.v_start = 32'h00FB_8000;
+    s.v_row_inc = 32'h0001_8000;
+    start_stack(s);
+    base = plane_tag;
+    lasts = last_word_cycle.size();
+    words = words_total;
+    send_planes(2);
+    send_plane(60);
+    send_planes(3);
+    while (words_total < words + slab_words(s) - 150) @(negedge clk);
+    stall_hold = 1000000;
+    wait_camera(base + 3, 0);
+    wait_cycles(300);
+    if (resume_cycle.exists(base + 3)) fail("plane 3 went on before slab 2 had started");
+    stall_hold = 0;
+    wait_camera(base + 3, 2);
+    if (last_word_cycle.size() > lasts)
+      $display("slab 2 sent %0d words before plane 3 went on", resume_words[base + 3] - last_word_total[lasts]);
+    if (last_word_cycle.size() <= lasts || resume_words[base + 3] < last_word_total[lasts] + 3 * 64)
+      fail($sformatf("plane 3 went on after %0d words of a slab whose first gather above row 0 is word 256",
+                     last_word_cycle.size() <= lasts ? 0 : resume_words[base + 3] - last_word_total[lasts]));
+
+    // the same behind slab 3 and a complete plane 4
+    words = last_word_total[lasts] + 2 * slab_words(s);
+    while (words_total < words - 150) @(negedge clk);
+    stall_hold = 1000000;
+    wait_camera(base + 5, 0);
+    wait_cycles(300);
+    if (start_cycle.exists(base + 5))
+      fail("the first beat of plane 5 was taken before lane 0 could have credit for row 0");
+    stall_hold = 0;
+    camera_wait();
+    wait_drained("slabs that start with zero voxels");
+    if (last_word_cycle.size() <= lasts + 2 || start_words[base + 5] < last_word_total[lasts + 2] + 3 * 64)
+      fail($sformatf("plane 5 began after %0d words of a slab whose first gather above row 0 is word 256",
+                     last_word_cycle.size() <= lasts + 2 ? 0 : start_words[base + 5] - last_word_total[lasts + 2]));
+    check_counters("slabs that start with zero voxels");
+    check_status("slabs that start with zero voxels");
   endtask
 
   // +test=range
@@ -1203,7 +1400,7 @@ module isabela_dsr_tb;
 
     start_stack(standard(3));
     base = plane_tag;
-    send_planes(3 + 1 + 2 + 3 + 2);
+    send_planes(3 + 1 + 2 + 3 + 2 + 1);
 
     // a stack of one plane next, STACK_PLANES 0 counting as 1
     wait_camera(base + 1, 5);
@@ -1224,10 +1421,15 @@ module isabela_dsr_tb;
     wait_camera(base + 6, 5);
     write_settings(next);
     write_register(ADDR_CONTROL, 32'h1);
+
+    // STACK_PLANES written before that stack's first slab start keeps its two planes, and the
+    // stack of one plane after it takes the new value
     wait_camera(base + 9, 1);
+    write_register(ADDR_STACK_PLANES, 1);
     read_register(ADDR_STATUS, value);
     if (value[2:0] !== 3'b101)
       fail($sformatf("STATUS reads 0x%08h at the start of a stack behind a long slab, expected 0x5", value));
+    write_register(ADDR_CONTROL, 32'h1);
 
     camera_wait();
     wait_drained("stacks");
@@ -1239,6 +1441,9 @@ module isabela_dsr_tb;
   task automatic test_credit();
     int cuts[3] = '{128, 97, 150};
     int start;
+    int base;
+    int lasts;
+    settings_t s;
     start_up();
     foreach (cuts[i]) begin
       start_stack(standard(4));
@@ -1257,6 +1462,42 @@ module isabela_dsr_tb;
     end
     check_counters("credit");
     check_status("credit");
+
+    // An early cam_first while the lanes hold credit for their next row. The frame writer holds
+    // slab 1 in the block, so slab 2, which frees row 0 of plane 3, cannot start before it leaves.
+    start_stack(standard(4));
+    base = plane_tag;
+    lasts = last_word_cycle.size();
+    send_planes(2);
+    send_plane(10, 40);
+    send_plane();
+    wait_camera(base + 1, 20);
+    stall_hold = 1000000;
+    wait_camera(base + 3, 0);
+    wait_cycles(600);
+    if (resume_cycle.exists(base + 3))
+      fail("the beat after an early cam_first was taken while the slab before it could not leave");
+    stall_hold = 0;
+    camera_wait();
+    wait_drained("early cam_first with credit held");
+    if (last_word_cycle.size() <= lasts || resume_cycle[base + 3] <= last_word_cycle[lasts])
+      fail("plane 3 went on before the last word of slab 1 had been sent");
+    check_counters("early cam_first with credit held");
+    check_status("early cam_first with credit held");
+
+    // Lane 0's credit for row 1 rises near the cycle of pix_close. Every plane begins with its slab
+    // running, and the cut sweeps the cycles around the end of lane 0's row 0 queue.
+    s = standard(20);
+    s.grid_size = 32'h0000_033F;
+    s.v_row_inc = 32'h0010_0000;
+    start_stack(s);
+    send_planes(2);
+    for (int cut = 26; cut <= 42; cut++) send_plane(0, cut, 0, 1'b0, 1'b1);
+    send_plane();
+    camera_wait();
+    wait_drained("cuts around lane 0's credit");
+    check_counters("cuts around lane 0's credit");
+    check_status("cuts around lane 0's credit");
   endtask
 
   initial begin
