@@ -8,8 +8,8 @@ include $(ci_root)/tools/equivalence.mk
 CI_BUILD ?= build
 CI_THREADS ?= 4
 
-# mutants join the functional checks once the testbench passes, coverage at RTL freeze
-CI_MUTANTS ?=
+# mutants are in the functional checks since the testbench passes, coverage joins at RTL freeze
+CI_MUTANTS ?= 1
 CI_COVERAGE ?=
 
 comma := ,
