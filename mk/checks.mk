@@ -1,0 +1,220 @@
+checks_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef SIMULATOR
+include $(checks_root)/tools/tools.mk
+endif
+include $(checks_root)/tools/checks.mk
+
+CHECKS_BUILD ?= build/own_checks
+check_comma := ,
+
+# netlists, the routed top once it exists
+CHECK_TOP_SYNTH ?= build/isabela_dsr/synth.v
+CHECK_TOP_ROUTED ?= build/isabela_dsr/final.v
+CHECK_LANE_SYNTH ?= build/dsr_lane/synth.v
+CHECK_LANE_ROUTED ?= build/dsr_lane/final.v
+CHECK_TOP_CHAINS ?= build/isabela_dsr/scan_chains.txt
+CHECK_LANE_CHAINS ?= build/dsr_lane/scan_chains.txt
+check_top_routed = $(firstword $(wildcard $(CHECK_TOP_ROUTED)) $(CHECK_TOP_SYNTH))
+check_sky130 = $(SKY130_REFERENCE_DIR)/$(SKY130_REFERENCE_TOP).v
+
+# RTL from the design description
+CHECK_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+# kit models
+check_ihp_cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+check_ihp_memories := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+check_ihp_models := $(check_ihp_cells)/sg13g2_udp.v $(check_ihp_cells)/sg13g2_stdcell.v \
+  $(check_ihp_memories)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(check_ihp_memories)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(check_ihp_memories)/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+check_sky130_libs := $(PDK_ROOT)/sky130A/libs.ref
+check_sky130_models := $(check_sky130_libs)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(check_sky130_libs)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(check_sky130_libs)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(check_sky130_libs)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+# The sky130 memory models print every access, which is kept out of the log, and warn of a read
+# and a write of one word in one cycle, which the memory protocol rules out.
+# $(call check_run,LOG,COMMAND) passes on exit 0 with CHECK DONE and no CHECK FAIL in the log.
+check_run = { $(2); echo "simulator exit $$?"; } 2>&1 | grep -vE '^ *[0-9]+ (Reading|Writing) ' > $(1); \
+  grep -E '^CHECK ' $(1); \
+  grep -qx 'simulator exit 0' $(1) && grep -q '^CHECK DONE' $(1) && ! grep -q '^CHECK FAIL' $(1) \
+  && ! grep -q 'WARNING: Writing and reading' $(1) || { grep -vE '^CHECK |warning' $(1) | tail -n 5; false; }
+
+# $(call check_require,FILES) stops the recipe on a missing input
+check_require = for file in $(1); do test -s $$file || { echo "$@: $$file is missing" >&2; exit 1; }; done
+
+# $(call check_identify,FILES) names each input with its hash and date
+check_identify = for file in $(1); do echo "$@: $$file $$(sha256sum $$file | cut -c1-12) $$(date -r $$file '+%F %T')"; done
+
+# $(call check_expect,LABEL,PATTERN,COMMAND): a bad input must fail with PATTERN in its output
+check_expect = output=$$($(3) 2>&1); \
+  if ! echo "$$output" | grep -qE "$(2)"; then \
+    echo "$@: $(1) was not caught"; echo "$$output" | tail -n 5; missed=1; \
+  else \
+    echo "$@: $(1) caught: $$(echo "$$output" | grep -m 1 -E "$(2)")"; \
+  fi
+
+.PHONY: own-checks cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad
+
+# cycle match of the IHP netlists with the sky130 reference
+
+check_cycle = $(CHECKS_BUILD)/cycle_match
+check_cycle_tb = checks/cycle_match_tb.sv
+
+# $(call check_record,DIR,NAME,SIMULATE,FILES AND PLUSARGS) records one run as DIR/NAME.rec
+check_record = $(call check_run,$(1)/$(2).log,$(call $(3),$(1)/$(2).cache,cycle_match_tb,$(4) $(check_cycle_tb) +record=$(1)/$(2).rec))
+
+cycle-match: sky130-reference
+	@mkdir -p $(check_cycle)
+	@rm -f $(check_cycle)/*.rec
+	@$(call check_require,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH) $(CHECK_LANE_ROUTED) $(check_sky130))
+	@$(call check_identify,$(check_sky130) $(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH) $(check_top_routed) $(CHECK_LANE_ROUTED))
+	@echo "$@: routed set is $(check_top_routed) with $(CHECK_LANE_ROUTED) in its four lanes"
+	@status=0; \
+	echo "$@: sky130 reference netlist"; \
+	{ $(call check_record,$(check_cycle),sky130,check_simulate_netlist,$(check_sky130_models) $(check_sky130)); } || status=1; \
+	echo "$@: IHP synthesized netlists"; \
+	{ $(call check_record,$(check_cycle),synth,check_simulate_netlist,$(check_ihp_models) $(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH)); } || status=1; \
+	echo "$@: IHP routed set"; \
+	{ $(call check_record,$(check_cycle),routed,check_simulate_netlist,$(check_ihp_models) $(check_top_routed) $(CHECK_LANE_ROUTED)); } || status=1; \
+	echo "$@: IHP RTL"; \
+	{ $(call check_record,$(check_cycle),rtl,check_simulate,$(check_ihp_models) $(CHECK_RTL)); } || status=1; \
+	python3 checks/compare_records.py sky130=$(check_cycle)/sky130.rec synth=$(check_cycle)/synth.rec \
+	  routed=$(check_cycle)/routed.rec rtl=$(check_cycle)/rtl.rec || status=1; \
+	test $$status -eq 0
+
+# a lane netlist with one cell changed, and the camera one cycle late
+check_cycle_bad = $(check_cycle)/bad
+check_cycle_cases = tests/cases/cycle_match
+
+cycle-match-bad: sky130-reference
+	@mkdir -p $(check_cycle_bad)
+	@rm -f $(check_cycle_bad)/*.rec
+	@$(call check_require,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH) $(check_sky130))
+	@sed -f $(check_cycle_cases)/changed_cell.sed $(CHECK_LANE_SYNTH) > $(check_cycle_bad)/changed_cell_lane.v
+	@! cmp -s $(CHECK_LANE_SYNTH) $(check_cycle_bad)/changed_cell_lane.v || { echo "$@: changed_cell.sed changed nothing" >&2; exit 1; }
+	@{ $(call check_record,$(check_cycle_bad),sky130,check_simulate_netlist,$(check_sky130_models) $(check_sky130)); } >/dev/null \
+	  || { echo "$@: the reference run failed, see $(check_cycle_bad)/sky130.log" >&2; exit 1; }
+	@{ $(call check_record,$(check_cycle_bad),changed_cell,check_simulate_netlist,$(check_ihp_models) $(CHECK_TOP_SYNTH) $(check_cycle_bad)/changed_cell_lane.v); } >/dev/null; \
+	{ $(call check_record,$(check_cycle_bad),delayed_stimulus,check_simulate_netlist,$(check_ihp_models) $(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH) $$(cat $(check_cycle_cases)/delayed_stimulus.args)); } >/dev/null; \
+	missed=0; \
+	for case in changed_cell delayed_stimulus; do \
+	  $(call check_expect,$$case,^FAIL $$case: differs,python3 checks/compare_records.py sky130=$(check_cycle_bad)/sky130.rec $$case=$(check_cycle_bad)/$$case.rec); \
+	done; \
+	test $$missed -eq 0
+
+# four states from X, on the RTL and the synthesized netlist
+
+check_four = $(CHECKS_BUILD)/four_state
+check_four_tb = checks/cycle_match_tb.sv checks/four_state_tb.sv
+check_four_plusargs = +planes=2 +steady_planes=1 +hold_stall=0
+
+four-state:
+	@mkdir -p $(check_four)
+	@$(call check_require,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH))
+	@$(call check_identify,$(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH))
+	@status=0; \
+	echo "$@: RTL"; \
+	{ $(call check_run,$(check_four)/rtl.log,$(call check_simulate,$(check_four)/rtl.cache,four_state_tb,$(check_ihp_models) $(CHECK_RTL) $(check_four_tb) $(check_four_plusargs))); } || status=1; \
+	echo "$@: synthesized netlist"; \
+	{ $(call check_run,$(check_four)/synth.log,$(call check_simulate_netlist,$(check_four)/synth.cache,four_state_tb,$(check_ihp_models) $(CHECK_TOP_SYNTH) $(CHECK_LANE_SYNTH) $(check_four_tb) $(check_four_plusargs))); } || status=1; \
+	test $$status -eq 0
+
+# vox_last without its reset
+check_four_bad = $(check_four)/bad
+check_four_file = rtl/common/dsr_voxel_alignment.sv
+
+four-state-bad:
+	@mkdir -p $(check_four_bad)
+	@sed -f tests/cases/four_state/unreset_vox_last.sed $(check_four_file) > $(check_four_bad)/$(notdir $(check_four_file))
+	@! cmp -s $(check_four_file) $(check_four_bad)/$(notdir $(check_four_file)) || { echo "$@: unreset_vox_last.sed changed nothing" >&2; exit 1; }
+	@missed=0; \
+	$(call check_expect,unreset_vox_last,^CHECK FAIL vox_last unknown,$(call check_run,$(check_four_bad)/rtl.log,$(call check_simulate,$(check_four_bad)/rtl.cache,four_state_tb,$(check_ihp_models) $(patsubst $(check_four_file),$(check_four_bad)/$(notdir $(check_four_file)),$(CHECK_RTL)) $(check_four_tb) $(check_four_plusargs)))); \
+	test $$missed -eq 0
+
+# scan shift through every chain of the routed lane and the routed top
+
+check_scan = $(CHECKS_BUILD)/scan_shift
+
+# $(call check_lengths,FILE,FIRST,COUNT) gives the flops of chains FIRST to FIRST+COUNT-1, by scan_in index
+check_lengths = $$(awk -v first=$(2) -v count=$(3) 'NR == 1 && $$3 != "flops" { exit 1 } \
+  NR > 1 { chain = $$1; gsub(/[^0-9]/, "", chain); flops[chain] = $$3 } \
+  END { for (i = first; i < first + count; i++) { if (!(i in flops)) exit 1; line = line (i > first ? "," : "") flops[i] } print line }' $(1))
+
+# $(call check_shift,DIR,NAME,DEFINES,NETLISTS,LENGTHS)
+check_shift = $(call check_run,$(1)/$(2).log,$(call check_simulate_netlist,$(1)/$(2).cache,scan_shift_tb,$(3) $(check_ihp_models) $(4) checks/scan_shift_tb.sv +lengths=$(5)))
+
+scan-shift:
+	@mkdir -p $(check_scan)
+	@$(call check_require,$(CHECK_LANE_ROUTED) $(CHECK_LANE_CHAINS))
+	@$(call check_identify,$(CHECK_LANE_ROUTED) $(CHECK_LANE_CHAINS))
+	@status=0; \
+	lane=$(call check_lengths,$(CHECK_LANE_CHAINS),0,2) || { echo "$@: no lengths of chains 0 and 1 in $(CHECK_LANE_CHAINS)"; exit 1; }; \
+	echo "$@: lane, chains of $$lane flops"; \
+	{ $(call check_shift,$(check_scan),lane,,$(CHECK_LANE_ROUTED),$$lane); } || status=1; \
+	if test -s $(CHECK_TOP_ROUTED) && test -s $(CHECK_TOP_CHAINS); then \
+	  $(call check_identify,$(CHECK_TOP_ROUTED) $(CHECK_TOP_CHAINS)); \
+	  top=$(call check_lengths,$(CHECK_TOP_CHAINS),8,2) || { echo "$@: no lengths of chains 8 and 9 in $(CHECK_TOP_CHAINS)"; exit 1; }; \
+	  echo "$@: top, lane chains of $$lane flops and top chains of $$top"; \
+	  { $(call check_shift,$(check_scan),top,$(call check_define,SCAN_TOP),$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED),$$lane$(check_comma)$$lane$(check_comma)$$lane$(check_comma)$$lane$(check_comma)$$top); } || status=1; \
+	else \
+	  echo "$@: FAIL, no routed top $(CHECK_TOP_ROUTED) or chain list $(CHECK_TOP_CHAINS)"; status=1; \
+	fi; \
+	test $$status -eq 0
+
+# a chain list one flop short, and one scan enable cut in the lane
+check_scan_bad = $(check_scan)/bad
+check_scan_cases = tests/cases/scan_shift
+
+scan-shift-bad:
+	@mkdir -p $(check_scan_bad)
+	@$(call check_require,$(CHECK_LANE_ROUTED) $(CHECK_LANE_CHAINS))
+	@sed -f $(check_scan_cases)/scan_enable_cut.sed $(CHECK_LANE_ROUTED) > $(check_scan_bad)/scan_enable_cut_lane.v
+	@! cmp -s $(CHECK_LANE_ROUTED) $(check_scan_bad)/scan_enable_cut_lane.v || { echo "$@: scan_enable_cut.sed changed nothing" >&2; exit 1; }
+	@missed=0; \
+	short=$(call check_lengths,$(check_scan_cases)/short_chain.txt,0,2) || { echo "$@: short_chain.txt cannot be read"; exit 1; }; \
+	lane=$(call check_lengths,$(CHECK_LANE_CHAINS),0,2) || { echo "$@: no lengths in $(CHECK_LANE_CHAINS)"; exit 1; }; \
+	$(call check_expect,short_chain,^CHECK FAIL chain 0: .* at a length of,$(call check_shift,$(check_scan_bad),short_chain,,$(CHECK_LANE_ROUTED),$$short)); \
+	$(call check_expect,scan_enable_cut,^CHECK FAIL chain [01]: [0-9]+ of,$(call check_shift,$(check_scan_bad),scan_enable_cut,,$(check_scan_bad)/scan_enable_cut_lane.v,$$lane)); \
+	test $$missed -eq 0
+
+# gather issue to voxel at the lane port, in the RTL
+
+check_latency = $(CHECKS_BUILD)/latency
+check_latency_tb = checks/cycle_match_tb.sv checks/latency_tb.sv
+
+latency:
+	@mkdir -p $(check_latency)
+	@$(call check_run,$(check_latency)/rtl.log,$(call check_simulate,$(check_latency)/rtl.cache,latency_tb,$(check_ihp_models) $(CHECK_RTL) $(check_latency_tb)))
+
+# the voxel three cycles late at the lane port
+check_latency_bad = $(check_latency)/bad
+check_latency_file = rtl/common/dsr_lane.sv
+
+latency-bad:
+	@mkdir -p $(check_latency_bad)
+	@sed -f tests/cases/latency/late_voxel.sed $(check_latency_file) > $(check_latency_bad)/$(notdir $(check_latency_file))
+	@! cmp -s $(check_latency_file) $(check_latency_bad)/$(notdir $(check_latency_file)) || { echo "$@: late_voxel.sed changed nothing" >&2; exit 1; }
+	@missed=0; \
+	$(call check_expect,late_voxel,^CHECK FAIL lane [0-3]: a .* gather took (9|[1-9][0-9]+) cycles,$(call check_run,$(check_latency_bad)/rtl.log,$(call check_simulate,$(check_latency_bad)/rtl.cache,latency_tb,$(check_ihp_models) $(patsubst $(check_latency_file),$(check_latency_bad)/$(notdir $(check_latency_file)),$(CHECK_RTL)) $(check_latency_tb)))); \
+	test $$missed -eq 0
+
+# every check and every bad input, each in its own make
+own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad
+
+own-checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/summary.txt
+	@for check in $(own_checks); do \
+	  echo "== $$check"; \
+	  start=$$(date +%s.%N); \
+	  $(MAKE) --no-print-directory $$check; status=$$?; \
+	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
+	  result=PASS; test $$status -eq 0 || result=FAIL; \
+	  printf '%-18s %-6s %8s\n' $$check $$result $$seconds >> $(CHECKS_BUILD)/summary.txt; \
+	done
+	@echo
+	@printf '%-18s %-6s %8s\n' check result seconds
+	@cat $(CHECKS_BUILD)/summary.txt
+	@passed=$$(grep -c ' PASS ' $(CHECKS_BUILD)/summary.txt); failed=$$(grep -c ' FAIL ' $(CHECKS_BUILD)/summary.txt); \
+	  echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
