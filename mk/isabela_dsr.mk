@@ -98,3 +98,59 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.hash
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
 	$(call top_stage,picture,PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE=$@ $(PICTURE_RUN) flow/$(TOP)/picture.tcl)
 	@test -s $@ || { echo "place-top: no picture written" >&2; exit 1; }
+
+# clock tree, routing, fill and GDS
+top_route_flow := $(top_flow) $(top_views) flow/$(TOP)/route_config.tcl
+top_macros := RM_IHPSG13_2P_256x16_c2_bm_bist
+top_kit := $(FLOW_HOME)/platforms/ihp-sg13g2
+top_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_LANE_GDS ?= build/dsr_lane/final.gds
+top_lef := $(top_kit)/lef/sg13g2_tech.lef $(top_kit)/lef/sg13g2_stdcell.lef $(top_macros:%=$(top_sram)/lef/%.lef) $(TOP_VIEWS)/dsr_lane.lef
+top_gds := $(top_kit)/gds/sg13g2_stdcell.gds $(top_macros:%=$(top_sram)/gds/%.gds)
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_STREAM_VERSION := $(shell $(TOP_PYTHON) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
+
+.PHONY: cts-top groute-top route-top gds-top
+cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb top-hashes
+	$(call top_hash,$< flow/$(TOP)/cts.tcl $(ROUTER_TREE_HOOK) $(top_route_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
+	$(call top_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/$(TOP)/cts.tcl)
+
+$(TOP_BUILD)/groute.hash: $(TOP_BUILD)/cts.odb top-hashes
+	$(call top_hash,$< flow/$(TOP)/groute.tcl $(top_route_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.hash
+	$(call top_stage,groute,$(ROUTER_RUN) flow/$(TOP)/groute.tcl)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/groute.odb top-hashes
+	$(call top_hash,$< flow/$(TOP)/route.tcl $(top_route_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
+	$(call top_stage,route,$(ROUTER_RUN) flow/$(TOP)/route.tcl)
+	@test ! -s $(TOP_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-top: the router left violations, see $(TOP_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb top-hashes
+	$(call top_hash,$< flow/$(TOP)/finish.tcl $(top_route_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
+	$(call top_stage,finish,$(ROUTER_RUN) flow/$(TOP)/finish.tcl)
+
+# the kit's cells and memories and the lane's own layout merged into the routed DEF; the lane's
+# layout is read by content only, so that this rule never rebuilds the lane
+$(TOP_BUILD)/gds.hash: $(TOP_BUILD)/final.odb top-hashes
+	@test -f $(TOP_LANE_GDS) || { echo "gds-top: no lane layout $(TOP_LANE_GDS)" >&2; exit 1; }
+	$(call top_hash,$< $(TOP_LANE_GDS) $(TOP_VIEWS)/dsr_lane.lef flow/$(TOP)/stream.py,$(TOP_STREAM_VERSION))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
+	$(call top_stage,gds,$(TOP_PYTHON) flow/$(TOP)/stream.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	  --tech $(top_kit)/sg13g2.lyt --lef $(top_lef) --gds $(top_gds) --block dsr_lane=$(TOP_LANE_GDS) --out $@)
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
+	$(call top_stage,final_picture,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ $(PICTURE_RUN) flow/$(TOP)/picture.tcl)
+	@test -s $@ || { echo "gds-top: no picture written" >&2; exit 1; }

@@ -61,10 +61,31 @@ their own in this folder.
      - 3 gcell edges, 4 tracks
      - 0, and 0 from the kit's deck
      - 228,560
+   * - T2
+     - top
+     - fc3e01f
+     - detailed route, GDS, whole sign-off
+     - +0.997
+     - 0
+     - +0.025 (fast)
+     - 1,047 gcell edges, 3,375 tracks
+     - 0, and 0 from the kit's deck
+     - 133,164
+   * - T3
+     - top
+     - fc3e01f
+     - detailed route, GDS, whole sign-off
+     - +1.099
+     - 0
+     - +0.098 (fast, shift)
+     - 1,077 gcell edges, 3,417 tracks
+     - 0, and 0 from the kit's deck
+     - 133,952
 
-L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2
-and L3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on extracted
-parasitics.
+L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
+L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
+extracted parasitics. The top's overflow counts tracks over the adjusted
+capacity at the first global route.
 
 Interpolation fraction width
 ----------------------------

@@ -1,0 +1,72 @@
+source $::env(PROJECT_ROOT)/flow/isabela_dsr/open.tcl
+source $root/flow/isabela_dsr/route_config.tcl
+read_db $build/placed.odb
+source $root/flow/common/timing.tcl
+set block [ord::get_db_block]
+
+# clock trees for clk and reg_clk, balanced against the lanes' insertion delay
+estimate_parasitics -placement
+set tree_options {}
+if {[info exists ::env(TREE_HOOK)] && $::env(TREE_HOOK) ne ""} { source $root/$::env(TREE_HOOK) }
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
+
+# gated clocks that the tree builder left without a tree get one buffer for each group of eight registers
+set patched 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {$buffered || [llength $sinks] > $small_clock_loads} continue
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+  for {set first 0} {$first < [llength $sinks]} {incr first $cts_cluster_size} {
+    set group [lrange $sinks $first [expr {$first + $cts_cluster_size - 1}]]
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $group] -buffer_name ${stem}_leaf -net_name ${stem}_leaf
+  }
+  incr patched
+}
+puts "gated clocks given a tree: $patched"
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $root/constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# hold at both corners, the fifo inputs with more margin
+estimate_parasitics -placement
+set fifos_in [fifo_inputs]
+set_min_delay $fifo_hold_extra -to $fifos_in
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $fifos_in
+detailed_placement
+check_placement
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_cts -out_file $reports/cts_tree.txt
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_clock_skew -hold -digits 3 >> $reports/cts_skew.txt
+report_design_area > $reports/cts_area.txt
+report_worst_slack -max -digits 3 > $reports/cts_slack.txt
+report_tns -max -digits 3 >> $reports/cts_slack.txt
+report_worst_slack -min -digits 3 >> $reports/cts_slack.txt
+report_tns -min -digits 3 >> $reports/cts_slack.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports/cts_paths.txt
+report_checks -path_delay min -corner slow -group_path_count 10 -format end -digits 3 > $reports/cts_hold_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 3 > $reports/cts_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
