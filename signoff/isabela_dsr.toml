@@ -34,10 +34,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
-reason = "the register port is asynchronous to clk; its request level crosses through a two-flop synchronizer and qualifies the bundle"
+from = ["u_register_port.request_level", "u_register_port.acknowledge_level"]
+reason = "the four-phase request and acknowledge levels cross between reg_clk and clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_address", "u_register_port.access_write", "u_register_port.access_write_data"]
+reason = "the request bundle is held while the request level is high and is used in clk only after that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data are held in clk while the acknowledge level is high and are taken into reg_clk only after that level has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n", "reg_rst_n", "u_core_reset_sync.synced"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain; the core's reset state enters reg_clk through one of its own"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain"
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift both resets drive the flops' reset pins directly from the tester and are timed as data on the scan clock"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 23"
