@@ -81,6 +81,26 @@ their own in this folder.
      - 1,077 gcell edges, 3,417 tracks
      - 0, and 0 from the kit's deck
      - 133,952
+   * - L4
+     - lane
+     - d50ff7b
+     - whole sign-off, SIGNOFF PASS
+     - +1.168
+     - 0
+     - +0.077 (fast)
+     - 3 gcell edges
+     - 0, and 0 from the kit's deck
+     - 228,232
+   * - T4
+     - top
+     - e217296
+     - whole sign-off, SIGNOFF PASS
+     - +1.099
+     - 0
+     - +0.098 (fast, shift)
+     - 1,077 gcell edges, 3,417 tracks
+     - 0, and 0 from the kit's deck
+     - 133,952
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on

@@ -12,3 +12,17 @@ dsr_lane,setup_slack_ns,1.16799
 dsr_lane,synth_cells,11632
 dsr_lane,timed_endpoints,10384
 dsr_lane,wire_length_um,691140
+isabela_dsr,bench_voxels_per_kcycle,2223
+isabela_dsr,cell_area_um2,133952
+isabela_dsr,core_area_um2,6.79426e+06
+isabela_dsr,die_area_um2,7.0232e+06
+isabela_dsr,excepted_endpoints,912
+isabela_dsr,exceptions,9
+isabela_dsr,hold_slack_ns,0.098484
+isabela_dsr,max_delays_ns,9.6
+isabela_dsr,period_ns,9.615
+isabela_dsr,power_mw,71.2087
+isabela_dsr,setup_slack_ns,1.09872
+isabela_dsr,synth_cells,3442
+isabela_dsr,timed_endpoints,9264
+isabela_dsr,wire_length_um,845513
