@@ -11,6 +11,9 @@ clock gates, clock muxes and synchronizers differ between the IHP SG13G2 build
 and the sky130 reference build, and both must give the same voxel stream cycle
 for cycle.
 
+The RTL is frozen at commit ``fc3e01f``. A later change needs a reason from a
+report, a review or a failing test.
+
 The ports and registers are listed in ``interface.rst``, the memories of both
 kits in ``memory_map.rst`` and the floorplans in ``floorplan.rst``.
 

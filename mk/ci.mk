@@ -8,9 +8,9 @@ include $(ci_root)/tools/equivalence.mk
 CI_BUILD ?= build
 CI_THREADS ?= 4
 
-# mutants are in the functional checks since the testbench passes, coverage joins at RTL freeze
+# mutants since the testbench passes, coverage since RTL freeze
 CI_MUTANTS ?= 1
-CI_COVERAGE ?=
+CI_COVERAGE ?= 1
 
 comma := ,
 ci_later_checks = $(if $(CI_MUTANTS),$(comma)mutants)$(if $(CI_COVERAGE),$(comma)coverage)
