@@ -91,8 +91,10 @@ made after the first RTL was written, and cover changes to the architecture
      - ``clk``, ``rst_n``, ``scan_en`` and the scan ports are not registered
        in the lane. The lanes take the top's synchronized reset, bypassed in
        ``shift``, and its release is timed as recovery and removal.
-     - scan shift simulation through every chain of the routed top;
-       recovery and removal slack in sign-off
+     - scan shift simulation through every chain of the routed top (own
+       check scan-shift: ten chains shift); recovery and removal slack in
+       sign-off, top +3.70 and +0.69 ns in func, +0.46 ns removal in shift
+       at slow (run T4)
    * - DR-8
      - Geometry written while a slab runs gives the lanes a mix of old and
        new parameters.
@@ -107,7 +109,8 @@ made after the first RTL was written, and cover changes to the architecture
      - Two stacks of two FIFOs, one for the west lanes and one for the east
        lanes, with the pop on registered levels.
      - top floorplan script (macro placement check) and layout picture; the
-       pop in ``workload``
+       pop in ``workload`` (2,223 voxels per 1,000 cycles); two stacks placed
+       clear of the pin windows in run T4
    * - DR-10
      - SRAM input hold is about 1.0 ns at the slow corner against 0.4 ns at
        the fast one. A repair sized at fast leaves about -0.1 ns at slow on
@@ -115,7 +118,9 @@ made after the first RTL was written, and cover changes to the architecture
      - medium
      - Hold is signed off at both corners, and the delay cells at the SRAM
        inputs are sized at slow, with room kept along the pin edges.
-     - hold slack at slow and fast in the lane's sign-off
+     - hold slack at slow and fast in the lane's sign-off: bank inputs needed
+       0.05 ns more margin in repair (run L3); worst hold +0.271 ns at slow and
+       +0.077 ns at fast over all endpoints (run L4)
    * - DR-11
      - A 17-bit subtraction, a 17 x 8 multiply and an add in series take
        about 7.2 ns at best and 8.4 ns with a plain mapping in this library,
@@ -124,7 +129,8 @@ made after the first RTL was written, and cover changes to the architecture
      - Each lerp is one carry-save tree for a x 2^F + b x f - a x f with one
        final adder, budgeted at 7.0 ns. The spare latency cycle stays in
        reserve.
-     - placed timing of the lerp levels at the slow corner
+     - placed timing of the lerp levels at the slow corner: 6.7 to 7.4 ns a
+       level before layout, lane setup +1.168 ns at sign-off (run L4)
    * - R-1
      - An early ``cam_first`` arrives at cycle 128 of plane q, while lane 0,
        having written rows 0 and 1, already holds credit for row 2 of q and
