@@ -417,9 +417,11 @@ delay only once the views come from a lane with its tree.
 Outline
 ~~~~~~~
 
-The outline is derived from the lane's abstract as built, 1,463.04 x
-975.24 um (L1), and is recomputed by the floorplan script whenever that
-changes.
+The outline is derived from the lane's abstract as built and is recomputed by
+the floorplan script whenever that changes. The table was derived for the lane
+of L1, 1,463.04 x 975.24 um. With the lane of L4, 1,477.92 x 986.58 um, the
+same rules give a die of 3,021.12 x 2,324.70 um (1.2996:1) with the spine
+still 306.18 um high, as built in run T4.
 
 .. list-table::
    :header-rows: 1
