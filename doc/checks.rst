@@ -1,19 +1,24 @@
 Own checks
 ==========
 
-Four checks of the project's own cover what the sign-off command does not:
-that the IHP netlists give the sky130 reference's voxel stream cycle for
-cycle, that no control output is unknown from X, that every scan chain
-shifts, and that a gather reaches the lane's voxel port in time. Three of
-them run the top in one workload harness, ``checks/cycle_match_tb.sv``. All
-of them run in the simulator, whose command lines are in ``tools/checks.mk``.
+Seven checks of the project's own cover what the sign-off command does not.
+Four run in the simulator: that the IHP netlists give the sky130 reference's
+voxel stream cycle for cycle, that no control output is unknown from X, that
+every scan chain shifts, and that a gather reaches the lane's voxel port in
+time. Three of them run the top in one workload harness,
+``checks/cycle_match_tb.sv``, and the simulator's command lines are in
+``tools/checks.mk``. Three more read the layouts: timing of the whole chip
+flat across both levels in OpenSTA, the kit's TopMetal2 rule TM2.bR on the
+top's GDS in KLayout, and the top's floorplan targets in OpenROAD.
 
 ``make own-checks`` runs every check and every bad input, each in its own
 make, prints one line a target with its time and ends with the number of
 targets passed and failed. A simulation passes when the simulator exits
 with 0, its log holds ``CHECK DONE`` and no line begins with ``CHECK FAIL``.
-A missing netlist, chain list or tool fails the target that needs it. Output
-goes to ``build/own_checks/``.
+A layout check passes when its script exits with 0 and prints its closing
+line with no item failed. A missing netlist, chain list, layout, view or tool,
+a script error and a time-out fail the target that needs it. Output goes to
+``build/own_checks/``.
 
 Workload harness
 ----------------
@@ -214,6 +219,132 @@ above 8 cycles (``+latency_limit=N``), and when no gather was seen, a voxel
 had no issue, an issue slot read no bank or a voxel never arrived. The log
 gives the number of gathers at each latency, single and straddled apart.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with the routed lane in its four
+places, in OpenSTA (``sta``) with ``checks/flat_timing.tcl``.
+``build/isabela_dsr/final.v`` is linked with ``build/dsr_lane/final.v``, so
+each lane stays a hierarchical instance. Four runs are made, one for each of
+``func`` and ``shift`` at the slow and the fast corner, each with the top's
+constraints of that mode and the libraries of that corner alone. The lane's
+own constraints are not read, because they set nothing inside the lane that
+the top's do not.
+
+The top's SPEF is read at the top and the lane's once for each lane with
+``read_spef -path``. Where sign-off's copy of a level's layout equals its
+current ``final.def``, the check takes sign-off's extraction of that level,
+one SPEF a corner with the corner's capacitance scale. Otherwise it takes the
+``final.spef`` that the flow extracted with the DEF, for every corner. The log
+names the files read.
+
+The clock tree is taken as built, so every clock propagates. The top's
+constraints count the port budgets from the register whose clock arrives
+nearest the mean, and flat that mean covers the lanes' registers too. The
+register chosen lies in a lane, which the log names, so port paths do not
+time as they do in the top's own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - ``parasitics``
+     - every driver that has a load has parasitics. The read ports of the
+       SRAMs that nothing reads, unused tie cells and inputs that drive
+       nothing are counted apart.
+   * - ``setup MODE CORNER``
+     - a constrained path exists and the worst setup slack is 0 or more
+   * - ``hold MODE CORNER``
+     - a constrained path exists and the worst hold slack is 0 or more
+   * - ``crossing setup``, ``crossing hold``
+     - at least one path passes through a lane pin
+
+Each run logs the worst setup slack with the TNS, the worst hold slack, the
+number of endpoints below 0 and the worst endpoint. Lines beginning with
+``CROSS`` give the three worst paths of each path group through a lane pin,
+in both directions and for setup and hold, with start, end and slack. The
+target ends with a table of the worst figures of each run. A run is given 15
+minutes.
+
+TopMetal2 spacing
+-----------------
+
+``make tm2-spacing`` measures the kit's rule TM2.bR on
+``build/isabela_dsr/final.gds`` with ``checks/tm2_spacing.py`` in KLayout's
+Python module. Where one of two TopMetal2 lines is wider than 5.0 um and the
+two run side by side for more than 50.0 um, they must stand at least 5.0 um
+apart. The kit's deck holds TM2.bR among its recommended rules, which run
+only when asked for.
+
+The drawing layer is looked up by name in the kit's KLayout layer map
+(TopMetal2, purpose NET, 134/0). Every shape on it in the top cell and its
+subcells is read flat and merged, power stripes, rings and the router's wires
+alike. The parts wider than 5.0 um are what survives shrinking the metal by
+2.5 um and growing it back, so a line of exactly 5.0 um is not wide. Each wide
+part is measured against the rest of the metal and against the other wide
+parts, by edge pairs closer than 5.0 um whose projection on each other is
+longer than 50.0 um by at least one database unit (1 nm). Every violation is
+printed with its centre, distance, run and box.
+
+The top's TopMetal2 stripes are exactly 5.0 um wide, so today no part is
+wide and the check passes with no candidate. It guards against a wider
+stripe, a ring or a wide strap added later.
+
+Top floorplan
+-------------
+
+``make top-floorplan`` holds the top to the floorplan targets of the
+specification that the sign-off command does not measure, with
+``checks/top_floorplan.tcl`` in OpenROAD. It reads
+``build/isabela_dsr/final.def``, or ``placed.def`` while the top has no routed
+layout, with the lane's abstract from ``build/isabela_dsr/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - ``outline:aspect``
+     - die width over height is 1.3 within 1%
+   * - ``lanes:count``
+     - the top holds four ``dsr_lane`` instances
+   * - ``lanes:rows``
+     - two lanes share one lower edge, the other two share another above the
+       upper edges of the first two, and the gap between the rows (the spine)
+       is positive
+   * - ``lanes:orientation``
+     - the north lanes are R0 and the south lanes MX
+   * - ``lanes:channel``
+     - in each row the lanes are apart by more than 0 and at most 25 um
+   * - ``pins:west``, ``pins:east``, ``pins:south``
+     - every shape of every ``cam_*`` port touches the west die edge, of every
+       ``vox_*`` port the east edge and of every ``reg_*`` port the south edge
+   * - ``fifos:count``
+     - the top holds four ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+   * - ``fifos:stacks``
+     - the FIFOs stand in two stacks of two, each stack with one left edge and
+       its two FIFOs apart, all four inside the spine
+   * - ``fifos:windows``
+     - no FIFO overlaps in x the pin window of a lane, the span from its first
+       to its last signal pin
+   * - ``layers``
+     - every wire and via of every net, supplies included, lies on the layers
+       from Metal1 to TopMetal2
+   * - ``clock:slew MODE CORNER CLOCK``
+     - only where the mode's SDC limits the clock path with
+       ``set_max_transition -clock_path``: the rise and fall slew at every
+       input pin in the network of the limited clock is within the limit
+
+The clock slew is judged in one OpenROAD session for each mode and each of
+the slow, typical and fast corners, with the lane's timing view of that
+corner. The session reads the mode's SDC and records every
+``set_max_transition`` with ``-clock_path``. Only if it finds one does it read
+the top's parasitics of that corner, chosen as for flat timing, and measure
+the slews. Neither ``func.sdc`` nor ``shift.sdc`` of the top sets such a
+limit, so the check prints that no clock slew is required, for each mode, and
+passes.
+
 Bad inputs
 ----------
 
@@ -253,6 +384,66 @@ the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
      - ``latency/late_voxel.sed``
      - the lane's ``vox_valid`` and ``vox_last`` three cycles late
      - a gather of 9 cycles
+   * - ``flat-timing-bad``
+     - ``flat_timing/heavy_lane_wires.sed``
+     - every lane SPEF with 2 pF as its capacitance unit, where sign-off's
+       slow corner has 1.12 pF
+     - setup in ``func`` at the slow corner
+   * - ``flat-timing-bad``
+     - ``flat_timing/missing_lane_nets.sed``
+     - every lane SPEF without the nets whose index ends in 0
+     - loaded drivers without parasitics
+   * - ``flat-timing-bad``
+     - ``flat_timing/hold_margin.sed``
+     - the top's ``func.sdc`` with the hold uncertainty of ``clk`` raised
+       from 0.05 to 0.15 ns
+     - hold in ``func`` at the fast corner
+   * - ``tm2-spacing-bad``
+     - ``tm2_spacing/boundary.txt``, drawn by ``tm2_spacing/draw.py``
+     - a layout of its own with the cases in the table below
+     - violations at exactly the places of ``boundary_expected.txt``
+   * - ``tm2-spacing-bad``
+     - ``tm2_spacing/strap_beside.txt``
+     - the top's GDS with a 6 um strap 3 um above its lowest TopMetal2
+       stripe over 300 um
+     - a violation at (250.00, 45.58)
+   * - ``top-floorplan-bad``
+     - ``top_floorplan_faults/faults.tcl``
+     - the top's DEF with the die 60 um taller, the south east lane 10 um
+       low, the north west lane MX, the north east lane 10 um east, one
+       ``cam_*``, ``vox_*`` and ``reg_*`` pin each on a wrong edge, the lower
+       east FIFO 20 um east, the west stack 100 um west and a supply strap on
+       GatPoly
+     - every item of ``expected.txt``
+   * - ``top-floorplan-bad``
+     - ``top_floorplan_faults/clock_slew.sed``
+     - the top's ``func.sdc`` with a clock-path limit of 0.05 ns on ``clk``
+     - clock slew in ``func`` at the slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``boundary.txt`` case
+     - shapes
+     - violation
+   * - ``even``
+     - two straps of exactly 5.0 um, 2 um apart over 200 um
+     - no
+   * - ``close``
+     - a 6 um strap and a wire 4 um from it over 60 um
+     - yes
+   * - ``short``
+     - the same over 40 um
+     - no
+   * - ``far``
+     - a 6 um strap and a wire exactly 5.0 um from it
+     - no
+   * - ``ring``
+     - a ring 10 um wide and a wire 3 um inside it over 100 um
+     - yes
+   * - ``pair``
+     - two 6 um straps 4 um apart over 100 um
+     - yes
 
 Last results
 ------------
@@ -304,6 +495,115 @@ again for the run. The simulator took four threads, and the whole of
    CHECK FAIL chain 1: 428 of 860 bits wrong and 0 unknown at a length of 796
    CHECK FAIL lane 0: a single gather took 9 cycles to the voxel port at cycle 4462
 
+Run OC2 added the three layout checks and ran the whole of
+``make own-checks`` again, in 205 s with every target passing. It read the
+top's ``final.def``, ``final.v`` and ``final.gds`` with SHA-256 beginning
+``9d08176ba8ee``, ``bbff747be163`` and ``3ff962359e00``, and the lane's
+``final.def`` and ``final.v`` beginning ``2e06b21bbd7f`` and ``55c2690a23c9``.
+Sign-off's copies of both layouts equalled these DEFs, so flat timing read
+sign-off's extraction of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - seconds
+     - figures
+   * - ``flat-timing``
+     - pass
+     - 78.0
+     - the table below, and 616 drivers without parasitics, none with a load
+   * - ``tm2-spacing``
+     - pass
+     - 0.9
+     - 163 merged TopMetal2 polygons, none wider than 5.0 um
+   * - ``top-floorplan``
+     - pass
+     - 14.1
+     - die 3,021.12 x 2,324.70 um (1.2996:1), both channels 24.96 um, spine
+       306.18 um, 67 ``cam_*``, 67 ``vox_*`` and 77 ``reg_*`` pins on their
+       edges, stacks at x 864.96 and 2,367.84 um clear of the pin windows by
+       59.90 um, wires on Metal1 to TopMetal2, no clock slew required
+   * - bad inputs
+     - each caught
+     - 67.0
+     - first lines below
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - worst setup through a lane pin (ns)
+     - worst hold through a lane pin (ns)
+   * - ``func``
+     - slow
+     - 1.168
+     - 0
+     - 0.271
+     - 1.482
+     - 0.580
+   * - ``func``
+     - fast
+     - 3.359
+     - 0
+     - 0.077
+     - 3.578
+     - 0.167
+   * - ``shift``
+     - slow
+     - 19.991
+     - 0
+     - 0.249
+     - 19.991
+     - 0.580
+   * - ``shift``
+     - fast
+     - 25.356
+     - 0
+     - 0.060
+     - 25.356
+     - 0.167
+
+The worst setup path of ``func`` at the slow corner lies inside a lane (into
+``u_tap_aligner.capture_word``), and the worst hold of ``func`` at the fast
+corner is at a bank input inside a lane (``u_lane1/u_bank0.u_sram/A_DIN[21]``).
+Both equal the lane's own sign-off figures, 1.168 and 0.077 ns, so flat
+timing found hold inside the lanes no worse than the lane alone. The worst
+paths through a lane pin are the core reset into the lanes (recovery), the
+lanes' ``vox_valid`` and ``vox_last`` into the voxel alignment (hold) and the
+lanes' scan chains out to ``scan_out`` (setup at the fast corner). The worst
+hold of ``shift`` at the fast corner, 0.060 ns, is a port path from
+``reg_req`` into ``u_register_port.request_seen``, whose input delay counts
+from a lane register in the flat run. The top's own sign-off run on the same
+DEF gave 0.098 ns as its worst hold of ``shift`` at the fast corner, with the
+budgets counted from a register of the top.
+
+.. code-block:: text
+
+   FAIL setup func slow: worst -1.202 ns, TNS -31.839 ns, 80 endpoints below 0, at u_lane0/u_interpolator.x[0][14]$_DFF_P_/D
+   FAIL parasitics: 6334 loaded drivers without parasitics, such as u_lane0/_10304_/Y u_lane0/_10314_/Y u_lane0/_10326_/Y, 624 unloaded
+   FAIL hold func fast: worst -0.023 ns, 4 endpoints below 0, at u_lane1/u_bank0.u_sram/A_DIN[21]
+   FAIL TM2.bR at (250.00, 45.58): 3.00 um apart over 300.00 um, box 100.00 44.08 400.00 47.08
+   FAIL TM2.bR at (80.00, 108.00): 4.00 um apart over 60.00 um, box 50.00 106.00 110.00 110.00
+   FAIL TM2.bR at (411.50, 100.00): 3.00 um apart over 100.00 um, box 410.00 50.00 413.00 150.00
+   FAIL TM2.bR at (750.00, 8.00): 4.00 um apart over 100.00 um, box 700.00 6.00 800.00 10.00
+   FAIL outline:aspect: die 3021.12 x 2384.70 um, 1.2669:1 against 1.3:1 within 1.0%
+   FAIL lanes:rows: south lanes at y 12.68 and 22.68, north lanes at 1315.44 and 1315.44, spine 306.18 um
+   FAIL lanes:orientation: north lanes R0, south lanes MX, not u_lane0 north MX
+   FAIL lanes:channel: south 24.96 um, north 34.96 um between the lanes of each row, at most 25.00 um
+   FAIL pins:west: 66 of 67 cam_* ports on the west edge, not cam_data[0]
+   FAIL pins:east: 66 of 67 vox_* ports on the east edge, not vox_valid
+   FAIL pins:south: 76 of 77 reg_* ports on the south edge, not reg_req
+   FAIL fifos:stacks: 2 at x 764.96, 1 at x 2367.84, 1 at x 2387.84, two stacks of two inside the spine wanted
+   FAIL fifos:windows: least clearance in x between a fifo and a pin window -40.10 um, not u_voxel_alignment.u_fifo0.u_sram in front of u_lane0, ...
+   FAIL layers: wires on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2, Metal1 to TopMetal2 allowed, not GatPoly
+   FAIL clock:slew func slow clk: worst 0.304 ns at clkbuf_leaf_1_clk/A against 0.050 ns, 3158 transitions over it at 1629 clock pins
+
 What the checks leave out
 -------------------------
 
@@ -320,3 +620,15 @@ What the checks leave out
 * Latency: the RTL alone and the standard grid, which has no zero voxels.
   The probe depends on the names of the gather scheduler's issue flags and
   of the bank wrapper's ``read_enable``, and fails to build if they change.
+* Flat timing: the slow and fast corners only, no crosstalk, and one
+  extraction of each level scaled for each corner. Port paths are timed
+  against a lane register, since the budgets follow the mean over the whole
+  chip. The figures of ``CROSS`` lines are the worst three of each path group,
+  not every path across a lane pin.
+* TopMetal2 spacing: TM2.bR alone, on the drawing layer, without pins (134/2)
+  or fill (134/22). A run is measured edge by edge, so a line broken by
+  notches into pieces of 50 um or less is not caught.
+* Top floorplan: the DEF, not the GDS. The pin windows are compared in x
+  only, and the keep-outs, row cuts and pin layers of the top are not
+  checked. The clock slew is measured only where a constraint asks for it,
+  so today it is not measured at all.

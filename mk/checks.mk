@@ -199,8 +199,179 @@ latency-bad:
 	$(call check_expect,late_voxel,^CHECK FAIL lane [0-3]: a .* gather took (9|[1-9][0-9]+) cycles,$(call check_run,$(check_latency_bad)/rtl.log,$(call check_simulate,$(check_latency_bad)/rtl.cache,latency_tb,$(check_ihp_models) $(patsubst $(check_latency_file),$(check_latency_bad)/$(notdir $(check_latency_file)),$(CHECK_RTL)) $(check_latency_tb)))); \
 	test $$missed -eq 0
 
+# layouts, extraction and views of both levels, for the checks outside the simulator
+CHECK_TOP_DEF ?= build/isabela_dsr/final.def
+CHECK_TOP_PLACED ?= build/isabela_dsr/placed.def
+CHECK_LANE_DEF ?= build/dsr_lane/final.def
+CHECK_TOP_SPEF ?= build/isabela_dsr/final.spef
+CHECK_LANE_SPEF ?= build/dsr_lane/final.spef
+CHECK_TOP_GDS ?= build/isabela_dsr/final.gds
+CHECK_TOP_VIEWS ?= build/isabela_dsr/views
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check_top_sdc = constraints/isabela_dsr
+
+# $(call check_parasitics,DESIGN,DEF,SPEF) gives sign-off's extraction, a folder with one SPEF a corner, where
+# sign-off's copy of the layout equals DEF, else the flow's SPEF for every corner
+check_parasitics = $(if $(shell cmp -s build/signoff/$(1)/layout/final.def $(2) && echo same),build/signoff/$(1)/parasitics,$(3))
+check_top_parasitics = $(call check_parasitics,isabela_dsr,$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF))
+check_lane_parasitics = $(call check_parasitics,dsr_lane,$(CHECK_LANE_DEF),$(CHECK_LANE_SPEF))
+
+# $(call check_edit,SED,FROM,TO) edits a file, or every SPEF of a folder into a folder, and fails on no change
+check_edit = rm -rf $(3); \
+  if test -d $(2); then \
+    mkdir -p $(3) && for file in $(2)/*.spef; do sed -f $(1) $$file > $(3)/$$(basename $$file); done; \
+  else \
+    sed -f $(1) $(2) > $(3); \
+  fi; \
+  ! diff -rq $(2) $(3) >/dev/null || { echo "$@: $(notdir $(1)) changed nothing" >&2; exit 1; }
+
+.PHONY: flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad
+
+# flat timing of the routed top with the routed lane in its four places
+
+check_flat = $(CHECKS_BUILD)/flat_timing
+check_flat_modes = func shift
+check_flat_corners = slow fast
+
+# $(call check_flat_run,LOG,MODE,CORNER,SDC,LANE PARASITICS) passes on exit 0 and no failed item
+check_flat_run = PROJECT_ROOT=$(CURDIR) BLOCK_VIEW_DIR=$(CHECK_TOP_VIEWS) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) \
+  FLAT_TOP_NETLIST=$(CHECK_TOP_ROUTED) FLAT_LANE_NETLIST=$(CHECK_LANE_ROUTED) \
+  FLAT_TOP_PARASITICS=$(check_top_parasitics) FLAT_LANE_PARASITICS=$(5) \
+  timeout -k 10 900 sta -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(1) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|NOTE)' $(1); grep -m 1 '^CROSS setup' $(1); grep -m 1 '^CROSS hold' $(1); \
+  test $$status -eq 0 && grep -q '^CHECK DONE 0 failed' $(1)
+
+flat-timing:
+	@mkdir -p $(check_flat)
+	@$(call check_require,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
+	@$(call check_identify,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
+	@status=0; \
+	for mode in $(check_flat_modes); do \
+	  for corner in $(check_flat_corners); do \
+	    echo "$@: $$mode at the $$corner corner"; \
+	    { $(call check_flat_run,$(check_flat)/$${mode}_$${corner}.log,$$mode,$$corner,$(check_top_sdc)/$$mode.sdc,$(check_lane_parasitics)); } || status=1; \
+	  done; \
+	done; \
+	echo; printf '%-6s %-6s %8s %9s %8s %8s %8s\n' mode corner setup TNS hold 'x setup' 'x hold'; \
+	for mode in $(check_flat_modes); do \
+	  for corner in $(check_flat_corners); do \
+	    awk '/^RESULT / { setup = $$4; tns = $$5; hold = $$6 } \
+	      /^CROSS setup / && crossing_setup == "" { crossing_setup = $$5 } \
+	      /^CROSS hold / && crossing_hold == "" { crossing_hold = $$5 } \
+	      END { printf "%-6s %-6s %8s %9s %8s %8s %8s\n", mode, corner, setup, tns, hold, crossing_setup, crossing_hold }' \
+	      mode=$$mode corner=$$corner $(check_flat)/$${mode}_$${corner}.log; \
+	  done; \
+	done; \
+	test $$status -eq 0
+
+# lane wires about twice as heavy, a tenth of the lane's nets without parasitics, and 0.1 ns more hold margin on clk
+check_flat_bad = $(check_flat)/bad
+check_flat_cases = tests/cases/flat_timing
+
+flat-timing-bad:
+	@mkdir -p $(check_flat_bad)
+	@$(call check_require,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
+	@$(call check_edit,$(check_flat_cases)/heavy_lane_wires.sed,$(check_lane_parasitics),$(check_flat_bad)/heavy_lane_wires)
+	@$(call check_edit,$(check_flat_cases)/missing_lane_nets.sed,$(check_lane_parasitics),$(check_flat_bad)/missing_lane_nets)
+	@$(call check_edit,$(check_flat_cases)/hold_margin.sed,$(check_top_sdc)/func.sdc,$(check_flat_bad)/hold_margin.sdc)
+	@missed=0; \
+	$(call check_expect,heavy_lane_wires,^FAIL setup func slow,$(call check_flat_run,$(check_flat_bad)/heavy_lane_wires.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/heavy_lane_wires)); \
+	$(call check_expect,missing_lane_nets,^FAIL parasitics: [1-9],$(call check_flat_run,$(check_flat_bad)/missing_lane_nets.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/missing_lane_nets)); \
+	$(call check_expect,hold_margin,^FAIL hold func fast,$(call check_flat_run,$(check_flat_bad)/hold_margin.log,func,fast,$(check_flat_bad)/hold_margin.sdc,$(check_lane_parasitics))); \
+	test $$missed -eq 0
+
+# the kit's TM2.bR on the top's GDS, measured in KLayout
+
+check_tm2 = $(CHECKS_BUILD)/tm2_spacing
+check_layer_map = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# $(call check_tm2_run,LOG,GDS,OPTIONS) passes on exit 0 and a PASS line
+check_tm2_run = $(CHECK_PYTHON) checks/tm2_spacing.py --gds $(2) --map $(check_layer_map) $(3) > $(1) 2>&1; \
+  status=$$?; grep -vE '^FAIL TM2.bR at' $(1); grep -E '^FAIL TM2.bR at' $(1) | head -n 20; \
+  test $$status -eq 0 && grep -q '^PASS TM2.bR' $(1)
+
+tm2-spacing:
+	@mkdir -p $(check_tm2)
+	@$(call check_require,$(CHECK_TOP_GDS) $(check_layer_map))
+	@$(call check_identify,$(CHECK_TOP_GDS))
+	@$(call check_tm2_run,$(check_tm2)/top.log,$(CHECK_TOP_GDS),--top isabela_dsr)
+
+# a layout of cases on both sides of the rule, and a wide strap beside the top's lowest stripe
+check_tm2_bad = $(check_tm2)/bad
+check_tm2_cases = tests/cases/tm2_spacing
+
+tm2-spacing-bad:
+	@mkdir -p $(check_tm2_bad)
+	@$(call check_require,$(CHECK_TOP_GDS) $(check_layer_map))
+	@$(CHECK_PYTHON) $(check_tm2_cases)/draw.py --shapes $(check_tm2_cases)/boundary.txt --map $(check_layer_map) \
+	  --out $(check_tm2_bad)/boundary.gds > $(check_tm2_bad)/draw.log 2>&1 || { cat $(check_tm2_bad)/draw.log >&2; exit 1; }
+	@$(CHECK_PYTHON) $(check_tm2_cases)/draw.py --shapes $(check_tm2_cases)/strap_beside.txt --map $(check_layer_map) \
+	  --base $(CHECK_TOP_GDS) --out $(check_tm2_bad)/strap_beside.gds >> $(check_tm2_bad)/draw.log 2>&1 || { cat $(check_tm2_bad)/draw.log >&2; exit 1; }
+	@missed=0; \
+	$(call check_expect,strap_beside,^FAIL TM2.bR at \(250.00$(check_comma) 45.58\),$(call check_tm2_run,$(check_tm2_bad)/strap_beside.log,$(check_tm2_bad)/strap_beside.gds,--top isabela_dsr)); \
+	{ $(call check_tm2_run,$(check_tm2_bad)/boundary.log,$(check_tm2_bad)/boundary.gds,); } > /dev/null; \
+	found=$$(grep -c '^FAIL TM2.bR at' $(check_tm2_bad)/boundary.log); wanted=$$(grep -c . $(check_tm2_cases)/boundary_expected.txt); \
+	while read -r place; do \
+	  grep -qF "FAIL TM2.bR at $$place" $(check_tm2_bad)/boundary.log || { echo "$@: boundary at $$place was not caught"; missed=1; }; \
+	done < $(check_tm2_cases)/boundary_expected.txt; \
+	if test $$found -ne $$wanted; then echo "$@: boundary gave $$found places where $$wanted were wanted"; missed=1; \
+	else echo "$@: boundary caught at exactly the $$wanted places of boundary_expected.txt"; fi; \
+	test $$missed -eq 0
+
+# the top's floorplan targets, and its clock slew where a constraint limits it
+
+check_plan = $(CHECKS_BUILD)/top_floorplan
+check_plan_def = $(firstword $(wildcard $(CHECK_TOP_DEF)) $(CHECK_TOP_PLACED))
+check_plan_corners = slow typ fast
+check_plan_views = $(CHECK_TOP_VIEWS)/dsr_lane.lef $(foreach corner,$(check_plan_corners),$(CHECK_TOP_VIEWS)/dsr_lane_$(corner).lib)
+
+# $(call check_plan_run,LOG,DEF,SETTINGS) passes on exit 0 and no failed item
+check_plan_run = PROJECT_ROOT=$(CURDIR) BLOCK_VIEW_DIR=$(CHECK_TOP_VIEWS) CHECK_DEF=$(2) $(3) \
+  timeout -k 10 600 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/top_floorplan.tcl > $(1) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|NOTE)' $(1); \
+  test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(1)
+
+top-floorplan:
+	@mkdir -p $(check_plan)
+	@$(call check_require,$(check_plan_def) $(check_plan_views))
+	@$(call check_identify,$(check_plan_def))
+	@status=0; \
+	{ $(call check_plan_run,$(check_plan)/layout.log,$(check_plan_def),CHECK_PART=layout); } || status=1; \
+	for mode in $(check_flat_modes); do \
+	  for corner in $(check_plan_corners); do \
+	    { $(call check_plan_run,$(check_plan)/slew_$${mode}_$${corner}.log,$(check_plan_def),CHECK_PART=slew CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(check_top_sdc)/$$mode.sdc CHECK_PARASITICS=$(check_top_parasitics)); } || status=1; \
+	  done; \
+	done > $(check_plan)/slew.txt; \
+	awk '!seen[$$0]++' $(check_plan)/slew.txt; \
+	test $$status -eq 0
+
+# a top with one fault for each floorplan target, and a limit on the slew of clk
+check_plan_bad = $(check_plan)/bad
+check_plan_cases = tests/cases/top_floorplan_faults
+
+top-floorplan-bad:
+	@mkdir -p $(check_plan_bad)
+	@$(call check_require,$(check_plan_def) $(check_plan_views))
+	@PROJECT_ROOT=$(CURDIR) BLOCK_VIEW_DIR=$(CHECK_TOP_VIEWS) CHECK_DEF=$(check_plan_def) BAD_DEF=$(check_plan_bad)/faults.def \
+	  timeout -k 10 600 openroad -exit -no_init -no_splash $(check_plan_cases)/faults.tcl > $(check_plan_bad)/faults.log 2>&1 \
+	  && test -s $(check_plan_bad)/faults.def || { tail -n 20 $(check_plan_bad)/faults.log >&2; exit 1; }
+	@$(call check_edit,$(check_plan_cases)/clock_slew.sed,$(check_top_sdc)/func.sdc,$(check_plan_bad)/clock_slew.sdc)
+	@missed=0; \
+	{ $(call check_plan_run,$(check_plan_bad)/layout.log,$(check_plan_bad)/faults.def,CHECK_PART=layout); } > /dev/null \
+	  && { echo "$@: the check passed the top with faults"; missed=1; }; \
+	while read -r item; do \
+	  if grep -q "^FAIL $$item:" $(check_plan_bad)/layout.log; then echo "$@: $$item caught: $$(grep -m 1 "^FAIL $$item:" $(check_plan_bad)/layout.log)"; \
+	  else echo "$@: $$item was not caught"; missed=1; fi; \
+	done < $(check_plan_cases)/expected.txt; \
+	$(call check_expect,clock_slew,^FAIL clock:slew func slow clk,$(call check_plan_run,$(check_plan_bad)/clock_slew.log,$(check_plan_def),CHECK_PART=slew CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_SDC=$(check_plan_bad)/clock_slew.sdc CHECK_PARASITICS=$(check_top_parasitics))); \
+	test $$missed -eq 0
+
 # every check and every bad input, each in its own make
-own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad
+own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad \
+  flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)

@@ -1,0 +1,1 @@
+s/^\*C_UNIT .*/*C_UNIT 2 PF/
