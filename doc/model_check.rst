@@ -359,7 +359,42 @@ Findings
 
 M-1 to M-6 are faults that a counterexample showed, M-7 and M-8 points that
 the models had to decide. Each names the test that should cover it, in the
-terms of the testbench runs of ``verification.rst``.
+terms of the testbench runs of ``verification.rst``. Every test named below is
+now in the testbench and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - resolution
+   * - M-1
+     - specification and lane: ``pix_first`` with ``pix_close`` begins and
+       ends a plane that the lane has not seen (commit ``5a3c2f7``)
+   * - M-2
+     - lane: that plane waits until the write queue holds no word of the
+       previous plane (commit ``6985500``)
+   * - M-3
+     - already so in the lane: a closed plane counts as ended once its
+       complete rows are written
+   * - M-4
+     - already so in the lane; the specification now says that
+       ``pix_close`` withdraws the credit (commit ``609f5af``)
+   * - M-5
+     - resolved in the lane rather than in the top: a close of a plane the
+       lane has not seen waits as in M-2, and one such close can wait at a
+       time. A third close would have to reach the lane less than 17 cycles
+       after the first, while two 8-cycle waits and a forwarded beat lie
+       between them, so it cannot. This rests on that count and on the
+       testbench's two-close cases, not on a model run of the RTL's rule.
+   * - M-6
+     - specification: where the 8 cycles are counted from, and that they
+       apply to the ``cam_first`` of a new stack after a short last plane
+       (commit ``609f5af``)
+   * - M-7
+     - specification: ``STACK_PLANES`` is taken when the stack begins
+   * - M-8
+     - specification: C is 0 before a slab's first gather (commit
+       ``609f5af``)
 
 M-1 Which plane ``pix_close`` ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
