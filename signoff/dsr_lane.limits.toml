@@ -21,3 +21,7 @@ ir_drop_pct = 1.5              # the lane's share of 3% per rail
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"        # outline at 56% starting utilization and 1.5:1, frozen RTL
+max = 1460000

@@ -80,3 +80,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_voxels_per_kcycle"   # FIGURE voxels_per_kcycle, sustained workload
 min = 2200
+
+[[goal]]
+figure = "die_area_um2"        # 1.3:1 around four lanes with channels of at most 25 um, frozen RTL
+max = 7030000
