@@ -1,10 +1,14 @@
 include = "signoff/dsr_lane.limits.toml"
 design = "designs/dsr_lane.json"
 
+# the build folder, another for a scratch build
+[vars]
+build = "build"
+
 [files]
-synth = "build/dsr_lane/synth.v"
-def = "build/dsr_lane/final.def"
-gds = "build/dsr_lane/final.gds"
+synth = "$build/dsr_lane/synth.v"
+def = "$build/dsr_lane/final.def"
+gds = "$build/dsr_lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/isabela_dsr.limits.toml"
 design = "design.json"
 
+# the build folder, another for a scratch build
+[vars]
+build = "build"
+
 [files]
-synth = "build/isabela_dsr/synth.v"
-def = "build/isabela_dsr/final.def"
-gds = "build/isabela_dsr/final.gds"
+synth = "$build/isabela_dsr/synth.v"
+def = "$build/isabela_dsr/final.def"
+gds = "$build/isabela_dsr/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +26,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "dsr_lane"
-lef = "build/isabela_dsr/views/dsr_lane.lef"
-gds = "build/dsr_lane/final.gds"
-lib = { slow = "build/isabela_dsr/views/dsr_lane_slow.lib", typ_1p20V_25C = "build/isabela_dsr/views/dsr_lane_typ.lib", fast = "build/isabela_dsr/views/dsr_lane_fast.lib" }
+lef = "$build/isabela_dsr/views/dsr_lane.lef"
+gds = "$build/dsr_lane/final.gds"
+lib = { slow = "$build/isabela_dsr/views/dsr_lane_slow.lib", typ_1p20V_25C = "$build/isabela_dsr/views/dsr_lane_typ.lib", fast = "$build/isabela_dsr/views/dsr_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
