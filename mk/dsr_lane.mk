@@ -2,6 +2,9 @@ lane_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ifndef SYNTH_RUN
 include $(lane_root)/tools/tools.mk
 endif
+ifndef stage_run
+include $(lane_root)/flow/common/stage.mk
+endif
 
 LANE := dsr_lane
 LANE_BUILD ?= build/$(LANE)
@@ -16,26 +19,10 @@ lane_common = $(wildcard rtl/common/*.sv)
 LANE_RTL ?= $(filter %_pkg.sv,$(lane_common)) $(filter-out %_pkg.sv,$(lane_common)) $(wildcard rtl/ihp/*.sv)
 endif
 
-lane_flow := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl flow/$(LANE)/config.tcl $(LANE_SDC) /opt/signoff/sdc.tcl
+lane_flow := $(common_flow) flow/$(LANE)/config.tcl $(LANE_SDC) /opt/signoff/sdc.tcl
 lane_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(LANE_BUILD) DESIGN=$(LANE) TMPDIR=/tmp
 
-# a stage's hash file changes only with the content of its inputs or the tool's version,
-# so stages rerun on content and not on file dates
-define lane_hash
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-# stage run, log and time
-define lane_stage
-	@mkdir -p $(LANE_BUILD)/logs
-	@echo "$(LANE) $(1)"
-	@start=$$(date +%s.%N); \
-	$(lane_env) $(2) > $(LANE_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -n 30 $(LANE_BUILD)/logs/$(1).log >&2; exit 1; }; \
-	echo "$(1) $$start $$(date +%s.%N)" | awk '{ printf "%s %.1f\n", $$1, $$3 - $$2 }' >> $(LANE_BUILD)/logs/times.txt
-endef
+lane_stage = $(call stage_run,$(LANE),$(LANE_BUILD),$(lane_env),$(1),$(2))
 
 .PHONY: synth-lane floorplan-lane place-lane check-lane check-lane-bad lane-hashes
 synth-lane: $(LANE_BUILD)/synth.v
@@ -45,32 +32,32 @@ place-lane: $(LANE_BUILD)/placed.odb
 lane-hashes:
 
 $(LANE_BUILD)/synth.hash: lane-hashes
-	$(call lane_hash,$(LANE_RTL) tools/synth.tcl $(lane_flow),$(SYNTH_VERSION) $(strip $(LANE_RTL)))
+	$(call stage_hash,$(LANE_RTL) tools/synth.tcl $(lane_flow),$(SYNTH_VERSION) $(strip $(LANE_RTL)))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.hash
 	@test -n "$(filter-out rtl/ihp/%,$(LANE_RTL))" || { echo "synth-lane: no lane sources" >&2; exit 1; }
 	$(call lane_stage,synth,OUT_DIR=$(LANE_BUILD) THREADS=$(SYNTH_THREADS) RTL_FILES="$(LANE_RTL)" SDC_FILE=constraints/$(LANE)/func.sdc $(SYNTH_RUN))
 
 $(LANE_BUILD)/floorplan.hash: $(LANE_BUILD)/synth.v lane-hashes
-	$(call lane_hash,$< flow/common/tracks.tcl flow/$(LANE)/floorplan.tcl $(lane_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/tracks.tcl flow/$(LANE)/floorplan.tcl $(lane_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.hash
 	$(call lane_stage,floorplan,$(ROUTER_RUN) flow/$(LANE)/floorplan.tcl)
 
 $(LANE_BUILD)/scan.hash: $(LANE_BUILD)/floorplan.odb lane-hashes
-	$(call lane_hash,$< flow/common/scan.tcl flow/$(LANE)/scan_swap.tcl $(lane_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/scan.tcl flow/common/scan_swap.tcl $(lane_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/scan.odb: $(LANE_BUILD)/scan.hash
-	$(call lane_stage,scan,$(ROUTER_RUN) flow/$(LANE)/scan_swap.tcl)
+	$(call lane_stage,scan,$(ROUTER_RUN) flow/common/scan_swap.tcl)
 
 $(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/scan.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/pdn.tcl $(lane_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/$(LANE)/pdn.tcl $(lane_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.hash
 	$(call lane_stage,pdn,$(ROUTER_RUN) flow/$(LANE)/pdn.tcl)
 
 $(LANE_BUILD)/placed.hash: $(LANE_BUILD)/pdn.odb lane-hashes
-	$(call lane_hash,$< flow/common/scan.tcl flow/$(LANE)/place.tcl $(lane_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/scan.tcl flow/$(LANE)/place.tcl $(lane_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/placed.hash
 	$(call lane_stage,place,$(ROUTER_RUN) flow/$(LANE)/place.tcl)
@@ -106,16 +93,13 @@ check-lane-bad: $(LANE_BUILD)/placed.odb
 	@echo "check-lane-bad: the check failed the faulty lane on every expected item"
 
 # clock tree, routing, GDS and views
-lane_route_flow := $(lane_flow) flow/$(LANE)/route_config.tcl
+lane_route_flow := $(lane_flow) flow/common/route_config.tcl flow/$(LANE)/route_config.tcl
 lane_macros := RM_IHPSG13_2P_1024x32_c2_bm_bist
-lane_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
-lane_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-lane_lef := $(lane_platform)/lef/sg13g2_tech.lef $(lane_platform)/lef/sg13g2_stdcell.lef $(lane_macros:%=$(lane_sram)/lef/%.lef)
-lane_gds := $(lane_platform)/gds/sg13g2_stdcell.gds $(lane_macros:%=$(lane_sram)/gds/%.gds)
+lane_lef := $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(lane_macros:%=$(kit_sram)/lef/%.lef)
+lane_gds := $(kit_platform)/gds/sg13g2_stdcell.gds $(lane_macros:%=$(kit_sram)/gds/%.gds)
 
 # pictures come from OpenROAD, which reads the DEF; with its gui for the heat map, so a time limit guards the session
 LANE_PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout -k 10 600 openroad -gui -no_init -no_splash -threads $(ROUTER_THREADS)
-LANE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts-lane groute-lane route-lane gds-lane views-lane
 cts-lane: $(LANE_BUILD)/cts.odb
@@ -124,37 +108,37 @@ route-lane: $(LANE_BUILD)/final.odb
 gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/placed.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/cts.tcl $(ROUTER_TREE_HOOK) $(lane_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/cts.tcl $(ROUTER_TREE_HOOK) $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash
-	$(call lane_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/$(LANE)/cts.tcl)
+	$(call lane_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/common/cts.tcl)
 
 $(LANE_BUILD)/groute.hash: $(LANE_BUILD)/cts.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/groute.tcl $(lane_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/groute.tcl $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/groute.odb: $(LANE_BUILD)/groute.hash
-	$(call lane_stage,groute,$(ROUTER_RUN) flow/$(LANE)/groute.tcl)
+	$(call lane_stage,groute,$(ROUTER_RUN) flow/common/groute.tcl)
 
 $(LANE_BUILD)/groute.png: $(LANE_BUILD)/groute.odb flow/$(LANE)/picture.tcl
 	$(call lane_stage,groute_picture,PICTURE_DEF=$(LANE_BUILD)/groute.def PICTURE=$@ PICTURE_CONGESTION=$(LANE_BUILD)/reports/groute_congestion.rpt $(LANE_PICTURE_RUN) flow/$(LANE)/picture.tcl)
 
 $(LANE_BUILD)/route.hash: $(LANE_BUILD)/groute.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/route.tcl $(lane_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/route.tcl $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.hash
-	$(call lane_stage,route,$(ROUTER_RUN) flow/$(LANE)/route.tcl)
+	$(call lane_stage,route,$(ROUTER_RUN) flow/common/route.tcl)
 	@test ! -s $(LANE_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-lane: the router left violations, see $(LANE_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
 
 $(LANE_BUILD)/final.hash: $(LANE_BUILD)/route.odb lane-hashes
-	$(call lane_hash,$< flow/$(LANE)/finish.tcl $(lane_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/finish.tcl $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash
-	$(call lane_stage,finish,$(ROUTER_RUN) flow/$(LANE)/finish.tcl)
+	$(call lane_stage,finish,$(ROUTER_RUN) flow/common/finish.tcl)
 
 # the kit's cell and bank layouts merged into the routed DEF
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/$(LANE)/stream.py
-	$(call lane_stage,gds,$(LANE_PYTHON) flow/$(LANE)/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
-	  --tech $(lane_platform)/sg13g2.lyt --lef $(lane_lef) --gds $(lane_gds) --out $@)
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/common/stream.py
+	$(call lane_stage,gds,$(STREAM_PYTHON) flow/common/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
+	  --tech $(kit_platform)/sg13g2.lyt --lef $(lane_lef) --gds $(lane_gds) --out $@)
 
 $(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/$(LANE)/picture.tcl
 	$(call lane_stage,final_picture,PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE=$@ $(LANE_PICTURE_RUN) flow/$(LANE)/picture.tcl)

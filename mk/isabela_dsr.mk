@@ -2,6 +2,9 @@ top_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ifndef SYNTH_RUN
 include $(top_root)/tools/tools.mk
 endif
+ifndef stage_run
+include $(top_root)/flow/common/stage.mk
+endif
 
 TOP := isabela_dsr
 TOP_BUILD ?= build/$(TOP)
@@ -16,30 +19,14 @@ top_units := isabela_dsr dsr_pixel_distribution dsr_geometry_setup dsr_register_
 top_wrappers := fifo_ram clock_gate clock_mux synchronizer reset_synchronizer
 TOP_RTL ?= rtl/common/dsr_pkg.sv $(top_units:%=rtl/common/%.sv) $(top_wrappers:%=rtl/ihp/%.sv)
 
-top_platform := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl
-top_flow := $(top_platform) flow/$(TOP)/config.tcl flow/$(TOP)/open.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
+top_flow := $(common_flow) flow/$(TOP)/config.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
 top_views := $(TOP_VIEWS)/dsr_lane.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dsr_lane_$(corner).lib)
 top_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(TOP_BUILD) DESIGN=$(TOP) BLOCK_VIEW_DIR=$(TOP_VIEWS) TMPDIR=/tmp
 
 # pictures come from OpenROAD, which reads the DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
-# a stage's hash changes only with the content of its inputs or the tool's version
-define top_hash
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-# stage run, log and time
-define top_stage
-	@mkdir -p $(TOP_BUILD)/logs
-	@echo "$(TOP) $(1)"
-	@start=$$(date +%s.%N); \
-	$(top_env) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -n 30 $(TOP_BUILD)/logs/$(1).log >&2; exit 1; }; \
-	echo "$(1) $$start $$(date +%s.%N)" | awk '{ printf "%s %.1f\n", $$1, $$3 - $$2 }' >> $(TOP_BUILD)/logs/times.txt
-endef
+top_stage = $(call stage_run,$(TOP),$(TOP_BUILD),$(top_env),$(1),$(2))
 
 .PHONY: lane-views synth-top floorplan-top place-top top-hashes
 lane-views: $(top_views)
@@ -52,7 +39,7 @@ top-hashes:
 # lane abstract and timing views, one session a corner
 $(TOP_VIEWS)/views.hash: top-hashes
 	@test -f $(LANE_VIEW_DB) || { echo "lane-views: no lane layout $(LANE_VIEW_DB)" >&2; exit 1; }
-	$(call top_hash,$(LANE_VIEW_DB) constraints/dsr_lane/func.sdc /opt/signoff/sdc.tcl flow/$(TOP)/lane_views.tcl flow/$(TOP)/config.tcl flow/common/platform.tcl,$(ROUTER_VERSION))
+	$(call stage_hash,$(LANE_VIEW_DB) constraints/dsr_lane/func.sdc /opt/signoff/sdc.tcl flow/$(TOP)/lane_views.tcl flow/$(TOP)/config.tcl flow/common/platform.tcl,$(ROUTER_VERSION))
 
 $(TOP_VIEWS)/dsr_lane_%.lib: $(TOP_VIEWS)/views.hash
 	$(call top_stage,views_$*,VIEW_CORNER=$* LANE_DB=$(LANE_VIEW_DB) $(ROUTER_RUN) flow/$(TOP)/lane_views.tcl)
@@ -63,7 +50,7 @@ $(TOP_VIEWS)/dsr_lane.lef: $(TOP_VIEWS)/dsr_lane_slow.lib
 
 # synthesis with the lanes as black boxes
 $(TOP_BUILD)/synth.hash: $(top_views) top-hashes
-	$(call top_hash,$(TOP_RTL) $(top_views) tools/synth.tcl $(top_flow),$(SYNTH_VERSION) $(strip $(TOP_RTL)))
+	$(call stage_hash,$(TOP_RTL) $(top_views) tools/synth.tcl $(top_flow),$(SYNTH_VERSION) $(strip $(TOP_RTL)))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	$(call top_stage,synth,OUT_DIR=$(TOP_BUILD) THREADS=$(SYNTH_THREADS) RTL_FILES="$(TOP_RTL)" SDC_FILE=constraints/$(TOP)/func.sdc $(SYNTH_RUN))
@@ -71,26 +58,26 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 
 # floorplan, scan swap and power grid
 $(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v top-hashes
-	$(call top_hash,$< $(top_views) flow/common/tracks.tcl flow/$(TOP)/floorplan.tcl $(top_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< $(top_views) flow/common/tracks.tcl flow/$(TOP)/floorplan.tcl $(top_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	$(call top_stage,floorplan,$(ROUTER_RUN) flow/$(TOP)/floorplan.tcl)
 
 $(TOP_BUILD)/scan.hash: $(TOP_BUILD)/floorplan.odb top-hashes
-	$(call top_hash,$< flow/common/scan.tcl flow/$(TOP)/scan_swap.tcl $(top_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/scan.tcl flow/common/scan_swap.tcl $(top_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.hash
-	$(call top_stage,scan,$(ROUTER_RUN) flow/$(TOP)/scan_swap.tcl)
+	$(call top_stage,scan,$(ROUTER_RUN) flow/common/scan_swap.tcl)
 
 $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/scan.odb top-hashes
-	$(call top_hash,$< flow/$(TOP)/pdn.tcl $(top_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/$(TOP)/pdn.tcl $(top_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash
 	$(call top_stage,pdn,$(ROUTER_RUN) flow/$(TOP)/pdn.tcl)
 
 # global placement, chains, port buffers and repair
 $(TOP_BUILD)/placed.hash: $(TOP_BUILD)/pdn.odb top-hashes
-	$(call top_hash,$< flow/common/scan.tcl flow/$(TOP)/place.tcl $(top_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/scan.tcl flow/$(TOP)/place.tcl $(top_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.hash
 	$(call top_stage,place,$(ROUTER_RUN) flow/$(TOP)/place.tcl)
@@ -100,15 +87,11 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
 	@test -s $@ || { echo "place-top: no picture written" >&2; exit 1; }
 
 # clock tree, routing, fill and GDS
-top_route_flow := $(top_flow) $(top_views) flow/$(TOP)/route_config.tcl
+top_route_flow := $(top_flow) $(top_views) flow/common/route_config.tcl flow/$(TOP)/route_config.tcl
 top_macros := RM_IHPSG13_2P_256x16_c2_bm_bist
-top_kit := $(FLOW_HOME)/platforms/ihp-sg13g2
-top_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_LANE_GDS ?= build/dsr_lane/final.gds
-top_lef := $(top_kit)/lef/sg13g2_tech.lef $(top_kit)/lef/sg13g2_stdcell.lef $(top_macros:%=$(top_sram)/lef/%.lef) $(TOP_VIEWS)/dsr_lane.lef
-top_gds := $(top_kit)/gds/sg13g2_stdcell.gds $(top_macros:%=$(top_sram)/gds/%.gds)
-TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_STREAM_VERSION := $(shell $(TOP_PYTHON) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
+top_lef := $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(top_macros:%=$(kit_sram)/lef/%.lef) $(TOP_VIEWS)/dsr_lane.lef
+top_gds := $(kit_platform)/gds/sg13g2_stdcell.gds $(top_macros:%=$(kit_sram)/gds/%.gds)
 
 .PHONY: cts-top groute-top route-top gds-top
 cts-top: $(TOP_BUILD)/cts.odb
@@ -117,39 +100,39 @@ route-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb top-hashes
-	$(call top_hash,$< flow/$(TOP)/cts.tcl $(ROUTER_TREE_HOOK) $(top_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/cts.tcl $(ROUTER_TREE_HOOK) $(top_route_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
-	$(call top_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/$(TOP)/cts.tcl)
+	$(call top_stage,cts,TREE_HOOK=$(ROUTER_TREE_HOOK) $(ROUTER_RUN) flow/common/cts.tcl)
 
 $(TOP_BUILD)/groute.hash: $(TOP_BUILD)/cts.odb top-hashes
-	$(call top_hash,$< flow/$(TOP)/groute.tcl $(top_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/groute.tcl $(top_route_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.hash
-	$(call top_stage,groute,$(ROUTER_RUN) flow/$(TOP)/groute.tcl)
+	$(call top_stage,groute,$(ROUTER_RUN) flow/common/groute.tcl)
 
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/groute.odb top-hashes
-	$(call top_hash,$< flow/$(TOP)/route.tcl $(top_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/route.tcl $(top_route_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
-	$(call top_stage,route,$(ROUTER_RUN) flow/$(TOP)/route.tcl)
+	$(call top_stage,route,$(ROUTER_RUN) flow/common/route.tcl)
 	@test ! -s $(TOP_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-top: the router left violations, see $(TOP_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb top-hashes
-	$(call top_hash,$< flow/$(TOP)/finish.tcl $(top_route_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/common/finish.tcl $(top_route_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
-	$(call top_stage,finish,$(ROUTER_RUN) flow/$(TOP)/finish.tcl)
+	$(call top_stage,finish,$(ROUTER_RUN) flow/common/finish.tcl)
 
 # the kit's cells and memories and the lane's own layout merged into the routed DEF; the lane's
 # layout is read by content only, so that this rule never rebuilds the lane
 $(TOP_BUILD)/gds.hash: $(TOP_BUILD)/final.odb top-hashes
 	@test -f $(TOP_LANE_GDS) || { echo "gds-top: no lane layout $(TOP_LANE_GDS)" >&2; exit 1; }
-	$(call top_hash,$< $(TOP_LANE_GDS) $(TOP_VIEWS)/dsr_lane.lef flow/$(TOP)/stream.py,$(TOP_STREAM_VERSION))
+	$(call stage_hash,$< $(TOP_LANE_GDS) $(TOP_VIEWS)/dsr_lane.lef flow/common/stream.py,$(STREAM_VERSION))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
-	$(call top_stage,gds,$(TOP_PYTHON) flow/$(TOP)/stream.py --def $(TOP_BUILD)/final.def --top $(TOP) \
-	  --tech $(top_kit)/sg13g2.lyt --lef $(top_lef) --gds $(top_gds) --block dsr_lane=$(TOP_LANE_GDS) --out $@)
+	$(call top_stage,gds,$(STREAM_PYTHON) flow/common/stream.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	  --tech $(kit_platform)/sg13g2.lyt --lef $(top_lef) --gds $(top_gds) --block dsr_lane=$(TOP_LANE_GDS) --out $@)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
 	$(call top_stage,final_picture,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ $(PICTURE_RUN) flow/$(TOP)/picture.tcl)

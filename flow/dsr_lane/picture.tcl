@@ -1,7 +1,7 @@
 set root $::env(PROJECT_ROOT)
 source $root/flow/common/platform.tcl
 source $root/flow/dsr_lane/config.tcl
-source $root/flow/dsr_lane/route_config.tcl
+source $root/flow/common/route_config.tcl
 
 # the session runs with the gui, which waits for input after an error, so every error ends it
 if {[catch {

@@ -7,7 +7,6 @@ set blocks {dsr_lane}
 set lane_macros {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set block_view_dir $::env(BLOCK_VIEW_DIR)
 
-
 # the top routes over the lanes on topmetal2
 set signal_layers Metal2-TopMetal2
 

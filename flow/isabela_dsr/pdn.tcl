@@ -1,4 +1,4 @@
-source $::env(PROJECT_ROOT)/flow/isabela_dsr/open.tcl
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
 read_db $build/scan.odb
 source $root/flow/common/timing.tcl
 

@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
-source $root/flow/dsr_lane/route_config.tcl
+source $root/flow/common/route_config.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 source $root/flow/common/timing.tcl

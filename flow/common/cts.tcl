@@ -1,10 +1,28 @@
-source $::env(PROJECT_ROOT)/flow/isabela_dsr/open.tcl
-source $root/flow/isabela_dsr/route_config.tcl
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $root/flow/common/route_config.tcl
 read_db $build/placed.odb
 source $root/flow/common/timing.tcl
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
-# clock trees for clk and reg_clk, balanced against the lanes' insertion delay
+# where a level keeps hold strips along its macros' pin edges, they stay blocked until hold repair
+set strips {}
+if {[info exists hold_strip]} {
+  set halo [expr {round($bank_halo_pin_edge * $dbu)}]
+  set height [expr {round($hold_strip * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set y1 [expr {[$box yMax] + $halo}]
+    } else {
+      set y1 [expr {[$box yMin] - $halo - $height}]
+    }
+    lappend strips [odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] [expr {$y1 + $height}]]
+  }
+}
+
+# clock tree
 estimate_parasitics -placement
 set tree_options {}
 if {[info exists ::env(TREE_HOOK)] && $::env(TREE_HOOK) ne ""} { source $root/$::env(TREE_HOOK) }
@@ -42,12 +60,13 @@ repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# hold at both corners, the fifo inputs with more margin
+# hold at both corners, the macro inputs with more margin
+foreach strip $strips { odb::dbBlockage_destroy $strip }
 estimate_parasitics -placement
-set fifos_in [fifo_inputs]
-set_min_delay $fifo_hold_extra -to $fifos_in
+set macros_in [macro_inputs]
+set_min_delay $macro_hold_extra -to $macros_in
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -to $fifos_in
+unset_path_exceptions -hold -to $macros_in
 detailed_placement
 check_placement
 

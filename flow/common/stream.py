@@ -6,11 +6,11 @@ import klayout.db as db
 
 
 def parse():
-    parser = argparse.ArgumentParser(description="merge the routed top DEF with its cells, memories and hardened blocks into one GDS")
+    parser = argparse.ArgumentParser(description="merge a routed DEF with the layouts of its cells, memories and hardened blocks into one GDS")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, blocks' abstracts too")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells', macros' and blocks' abstracts")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the kit's cells and memories")
     parser.add_argument("--block", nargs="+", default=[], metavar="NAME=GDS", help="hardened blocks and their own layouts")
     parser.add_argument("--out", required=True)

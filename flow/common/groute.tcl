@@ -1,5 +1,5 @@
-source $::env(PROJECT_ROOT)/flow/isabela_dsr/open.tcl
-source $root/flow/isabela_dsr/route_config.tcl
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $root/flow/common/route_config.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 source $root/flow/common/timing.tcl
@@ -62,10 +62,13 @@ proc protect_lane_pins {} {
   puts "lane pin diodes: [llength $targets] pins, $added added, $moved moved"
 }
 
-protect_lane_pins
-global_connect
-detailed_placement
-check_placement
+set has_lanes [info exists blocks]
+if {$has_lanes} {
+  protect_lane_pins
+  global_connect
+  detailed_placement
+  check_placement
+}
 
 # capacity, metal2 held back for pin access under the rails
 foreach {layer adjustment} $route_adjustments {
@@ -83,12 +86,14 @@ report_worst_slack -min -digits 3 >> $reports/groute_slack_before.txt
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-set fifos_in [fifo_inputs]
-set_min_delay $fifo_hold_extra -to $fifos_in
+set macros_in [macro_inputs]
+set_min_delay $macro_hold_extra -to $macros_in
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -to $fifos_in
-protect_lane_pins
-global_connect
+unset_path_exceptions -hold -to $macros_in
+if {$has_lanes} {
+  protect_lane_pins
+  global_connect
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
