@@ -1,15 +1,16 @@
 Own checks
 ==========
 
-Seven checks of the project's own cover what the sign-off command does not.
+Eight checks of the project's own cover what the sign-off command does not.
 Four run in the simulator: that the IHP netlists give the sky130 reference's
 voxel stream cycle for cycle, that no control output is unknown from X, that
 every scan chain shifts, and that a gather reaches the lane's voxel port in
 time. Three of them run the top in one workload harness,
 ``checks/cycle_match_tb.sv``, and the simulator's command lines are in
-``tools/checks.mk``. Three more read the layouts: timing of the whole chip
+``tools/checks.mk``. Four more read the layouts: timing of the whole chip
 flat across both levels in OpenSTA, the kit's TopMetal2 rule TM2.bR on the
-top's GDS in KLayout, and the top's floorplan targets in OpenROAD.
+top's GDS in KLayout, the top's floorplan targets in OpenROAD, and the
+antenna rules on the GDS of both levels in KLayout.
 
 ``make own-checks`` runs every check and every bad input, each in its own
 make, prints one line a target with its time and ends with the number of
@@ -345,6 +346,61 @@ the slews. Neither ``func.sdc`` nor ``shift.sdc`` of the top sets such a
 limit, so the check prints that no clock slew is required, for each mode, and
 passes.
 
+Strict antennas
+---------------
+
+``make antenna-strict`` runs a strict copy of the kit's antenna deck in
+KLayout on the GDS of both levels and fails on any marker. The sign-off
+command checks antennas from the database and reads the lane only as its
+abstract at the top, so it cannot see a net that crosses a lane's edge. This
+check stands in for it there, because the top's GDS holds the four lanes as
+drawn.
+
+The kit's deck gives a net the limit with a diode (Ant.e, a ratio of 20,000)
+as soon as any diffusion joins it on any layer up to TopMetal2. A driver that
+only a higher metal reaches thus protects the gate in the deck, although the
+lower metals were etched before it was joined. The strict copy counts each
+layer's area toward the ratio until a driver or diode is joined on that
+layer, and holds every net to the limits without a diode (Ant.b, 200 for the
+cumulative metal, and Ant.d, 20 for the cumulative vias). It is made at run
+time as ``build/own_checks/antenna/strict.drc`` from the kit's
+``antenna.drc`` with ``checks/antenna_strict.sed``, and ``script_dir`` is
+pointed back at the kit for the rule values. The target fails unless exactly
+four lines changed. The kit's own deck passes the bad input
+``antenna_fault``, whose driver joins the gate only on Metal3, and the strict
+copy marks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top cell
+     - GDS
+     - time (s)
+   * - lane
+     - ``dsr_lane``
+     - ``build/dsr_lane/filled.gds``
+     - 182
+   * - top
+     - ``isabela_dsr``
+     - ``build/isabela_dsr/filled.gds``
+     - 310
+
+Both levels run side by side with four threads each (``CHECK_THREADS``),
+and each run is stopped after 720 s (``CHECK_ANTENNA_LIMIT``), about twice
+the top's time. The times above were measured so on the unfilled
+``final.gds`` of both levels, in about 1.5 GB a run. The deck reads only the
+drawing layers, so metal fill on datatype 22 adds no antenna area.
+
+``checks/antenna_report.py`` reads each report (``lane.lyrdb`` and
+``top.lyrdb``) and prints, for every rule with markers, the number of
+markers, the worst ratio and the first five locations. A marker is a gate of
+the net, so a net gives one marker for each transistor gate it reaches. The
+check also fails on a time-out, a non-zero exit, a missing or unreadable
+report, a report of another cell and a report that lacks any of the deck's
+31 rules. KLayout exits with 0 when it cannot write the report, so only the
+report shows that the deck ran to its end.
+
 Bad inputs
 ----------
 
@@ -419,6 +475,20 @@ the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
      - ``top_floorplan_faults/clock_slew.sed``
      - the top's ``func.sdc`` with a clock-path limit of 0.05 ns on ``clk``
      - clock slew in ``func`` at the slow corner
+   * - ``antenna-strict-bad``
+     - ``antenna_fault/make_gds.py``
+     - two ``sg13g2_inv_1`` from the kit's GDS, the input of one on a
+       Metal2 wire of 160 um2 without a diode, joined to the output of the
+       other only on Metal3
+     - Ant.b_Metal2 on both gates of the input, at a ratio of about 663
+   * - ``antenna-strict-bad``
+     - ``antenna_fault/make_gds.py``
+     - the same layout with ``isabela_dsr`` named as its top cell
+     - the deck exits with an error
+   * - ``antenna-strict-bad``
+     - ``antenna_fault/make_gds.py``
+     - the same layout with a limit of 0.5 s
+     - time-out
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +702,6 @@ What the checks leave out
   only, and the keep-outs, row cuts and pin layers of the top are not
   checked. The clock slew is measured only where a constraint asks for it,
   so today it is not measured at all.
+* Strict antennas: the rules of the kit's antenna deck alone, without a
+  margin below the limits. Markers are gates, not grouped by net, and the
+  GDS names no nets.

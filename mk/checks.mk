@@ -369,9 +369,72 @@ top-floorplan-bad:
 	  CHECK_SDC=$(check_plan_bad)/clock_slew.sdc CHECK_PARASITICS=$(check_top_parasitics))); \
 	test $$missed -eq 0
 
+.PHONY: antenna-strict antenna-strict-bad
+
+# the kit's antenna deck with each driver counted from its own layer, on the GDS of both levels
+
+check_antenna = $(CHECKS_BUILD)/antenna
+check_antenna_kit = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+check_antenna_deck = $(check_antenna)/strict.drc
+CHECK_LANE_FILLED_GDS ?= build/dsr_lane/filled.gds
+CHECK_TOP_FILLED_GDS ?= build/isabela_dsr/filled.gds
+CHECK_ANTENNA_LIMIT ?= 720
+
+# The deck reads its rule values next to itself, so the copy points script_dir back at the kit. A kit
+# deck that no longer holds the edited lines would pass unchanged, hence the count of changed lines.
+$(check_antenna_deck): $(check_antenna_kit) checks/antenna_strict.sed
+	@mkdir -p $(@D)
+	@sed -f checks/antenna_strict.sed -e "s|^ *script_dir = .*|script_dir = '$(patsubst %/,%,$(dir $<))'|" $< > $@.new
+	@changed=$$(diff $< $@.new | grep -c '^>'); test $$changed -eq 4 \
+	  || { echo "$@: $$changed lines of $< changed where 4 were wanted" >&2; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# $(call check_antenna_run,DIR,NAME,GDS,TOP,LIMIT) runs the deck and writes its exit status and seconds to DIR/NAME.status.
+# KLayout takes a relative report path from the layout's folder, and exits with 0 where it cannot write the
+# report, so the path is absolute and the report itself is the proof of a finished run.
+check_antenna_run = rm -f $(1)/$(2).lyrdb $(1)/$(2).status; start=$$(date +%s); \
+  timeout -k 30 $(5) klayout -b -r $(check_antenna_deck) -rd input=$(3) -rd topcell=$(4) -rd report=$(abspath $(1)/$(2).lyrdb) \
+  -rd threads=$(CHECK_THREADS) > $(1)/$(2).log 2>&1; \
+  echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).status
+
+# $(call check_antenna_judge,DIR,NAME,TOP,LIMIT) passes on exit 0 and a report without markers
+check_antenna_judge = read -r deck_exit deck_seconds < $(1)/$(2).status || { echo "FAIL $(3): the deck left no status"; false; } \
+  && echo "$@: $(3) $$deck_seconds s" \
+  && if test $$deck_exit -eq 124; then echo "FAIL $(3): time-out, the deck reached its limit of $(4) s"; false; \
+  elif test $$deck_exit -ne 0; then echo "FAIL $(3): the deck exited with $$deck_exit"; tail -n 5 $(1)/$(2).log; false; \
+  else $(CHECK_PYTHON) checks/antenna_report.py --report $(1)/$(2).lyrdb --top $(3); fi
+
+antenna-strict: $(check_antenna_deck)
+	@$(call check_require,$(CHECK_LANE_FILLED_GDS) $(CHECK_TOP_FILLED_GDS))
+	@$(call check_identify,$(CHECK_LANE_FILLED_GDS) $(CHECK_TOP_FILLED_GDS))
+	@{ $(call check_antenna_run,$(check_antenna),lane,$(CHECK_LANE_FILLED_GDS),dsr_lane,$(CHECK_ANTENNA_LIMIT)); } & \
+	{ $(call check_antenna_run,$(check_antenna),top,$(CHECK_TOP_FILLED_GDS),isabela_dsr,$(CHECK_ANTENNA_LIMIT)); } & \
+	wait; \
+	status=0; \
+	{ $(call check_antenna_judge,$(check_antenna),lane,dsr_lane,$(CHECK_ANTENNA_LIMIT)); } || status=1; \
+	{ $(call check_antenna_judge,$(check_antenna),top,isabela_dsr,$(CHECK_ANTENNA_LIMIT)); } || status=1; \
+	test $$status -eq 0
+
+# an input on a long Metal2 wire whose driver joins on Metal3, a wrong top cell, and a limit too short
+check_antenna_bad = $(check_antenna)/bad
+check_antenna_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+antenna-strict-bad: $(check_antenna_deck)
+	@mkdir -p $(check_antenna_bad)
+	@$(call check_require,$(check_antenna_cells) $(check_layer_map))
+	@$(CHECK_PYTHON) tests/cases/antenna_fault/make_gds.py --cells $(check_antenna_cells) --map $(check_layer_map) \
+	  --out $(check_antenna_bad)/antenna_fault.gds > $(check_antenna_bad)/make_gds.log 2>&1 \
+	  || { cat $(check_antenna_bad)/make_gds.log >&2; exit 1; }
+	@missed=0; \
+	$(call check_expect,antenna_fault,^FAIL Ant.b_Metal2: 2 markers$(check_comma) worst ratio 6[0-9][0-9]\.,$(call check_antenna_run,$(check_antenna_bad),fault,$(check_antenna_bad)/antenna_fault.gds,antenna_fault,60); $(call check_antenna_judge,$(check_antenna_bad),fault,antenna_fault,60)); \
+	$(call check_expect,wrong_top,^FAIL isabela_dsr: the deck exited with [1-9],$(call check_antenna_run,$(check_antenna_bad),wrong_top,$(check_antenna_bad)/antenna_fault.gds,isabela_dsr,60); $(call check_antenna_judge,$(check_antenna_bad),wrong_top,isabela_dsr,60)); \
+	$(call check_expect,time_limit,^FAIL antenna_fault: time-out,$(call check_antenna_run,$(check_antenna_bad),time_limit,$(check_antenna_bad)/antenna_fault.gds,antenna_fault,0.5); $(call check_antenna_judge,$(check_antenna_bad),time_limit,antenna_fault,0.5)); \
+	test $$missed -eq 0
+
 # every check and every bad input, each in its own make
 own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad \
-  flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad
+  flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad \
+  antenna-strict antenna-strict-bad
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)
