@@ -22,3 +22,6 @@ SKY130_REFERENCE_SYNTH = $(SYNTH) tools/synth_sky130.tcl
 
 # options of laypnr's own for the clock tree, sourced by the tree stage
 ROUTER_TREE_HOOK = tools/tree_options.tcl
+
+# laypnr's own repair on extracted parasitics, sourced by the ECO stage
+ROUTER_ECO_HOOK = tools/eco_repair.tcl
