@@ -59,6 +59,18 @@ Levels and clocks
 applied on ``clk``, and the ``clock_mux`` wrapper clocks the register-port
 domain from ``clk``, so every flop shifts on one clock.
 
+Every data edge must settle within 0.9 ns at the slow corner, in both modes.
+A tenth of the core period is 0.96 ns, and the kit's delay tables step from
+0.64 ns to 1.26 ns of input transition, so an edge under 0.9 ns keeps the
+delay of the next stage within the tables' finer steps and costs no more than
+a tenth of a cycle. Both levels' constraints set the bound on the data paths
+of every clock (``set_max_transition -data_path``). The flow repairs every net
+to it, scan enable and the test inputs included, with 40% in hand at the tree
+and global-route stages, and again after routing on extracted wires in each
+mode with 25% in hand, since sign-off's extraction reads long nets up to a
+tenth slower than the flow's. Before the bound, routed runs L4 and T4 had data
+edges of up to 1.23 ns in the lane and 1.90 ns at the top.
+
 Data flow
 ---------
 

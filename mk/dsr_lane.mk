@@ -129,7 +129,18 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.hash
 	$(call lane_stage,route,$(ROUTER_RUN) flow/common/route.tcl)
 	@test ! -s $(LANE_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-lane: the router left violations, see $(LANE_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
 
-$(LANE_BUILD)/final.hash: $(LANE_BUILD)/route.odb lane-hashes
+# repair on extracted wires, functional mode and then shift, which times scan enable
+$(LANE_BUILD)/eco.hash: $(LANE_BUILD)/route.odb lane-hashes
+	$(call stage_hash,$< flow/common/eco.tcl $(ROUTER_ECO_HOOK) $(lane_route_flow),$(ROUTER_VERSION))
+
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/eco.hash
+	$(call lane_stage,eco_func,ECO_MODE=func ECO_FROM=$(LANE_BUILD)/route.odb ECO_TO=$(LANE_BUILD)/eco_func.odb ECO_HOOK=$(ROUTER_ECO_HOOK) $(ROUTER_RUN) flow/common/eco.tcl)
+	$(call lane_stage,eco_shift,ECO_MODE=shift ECO_FROM=$(LANE_BUILD)/eco_func.odb ECO_TO=$@ ECO_HOOK=$(ROUTER_ECO_HOOK) $(ROUTER_RUN) flow/common/eco.tcl)
+	@for mode in func shift; do \
+	  test ! -s $(LANE_BUILD)/reports/eco_$${mode}_drc.rpt || { rm -f $@; echo "eco-lane: the router left violations, see $(LANE_BUILD)/reports/eco_$${mode}_drc.rpt" >&2; exit 1; }; \
+	done
+
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/eco.odb lane-hashes
 	$(call stage_hash,$< flow/common/finish.tcl $(lane_route_flow),$(ROUTER_VERSION))
 
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash

@@ -118,7 +118,18 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 	$(call top_stage,route,$(ROUTER_RUN) flow/common/route.tcl)
 	@test ! -s $(TOP_BUILD)/reports/route_drc.rpt || { rm -f $@; echo "route-top: the router left violations, see $(TOP_BUILD)/reports/route_drc.rpt" >&2; exit 1; }
 
-$(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb top-hashes
+# repair on extracted wires, functional mode and then shift, which times scan enable
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/route.odb top-hashes
+	$(call stage_hash,$< flow/common/eco.tcl $(ROUTER_ECO_HOOK) $(top_route_flow),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
+	$(call top_stage,eco_func,ECO_MODE=func ECO_FROM=$(TOP_BUILD)/route.odb ECO_TO=$(TOP_BUILD)/eco_func.odb ECO_HOOK=$(ROUTER_ECO_HOOK) $(ROUTER_RUN) flow/common/eco.tcl)
+	$(call top_stage,eco_shift,ECO_MODE=shift ECO_FROM=$(TOP_BUILD)/eco_func.odb ECO_TO=$@ ECO_HOOK=$(ROUTER_ECO_HOOK) $(ROUTER_RUN) flow/common/eco.tcl)
+	@for mode in func shift; do \
+	  test ! -s $(TOP_BUILD)/reports/eco_$${mode}_drc.rpt || { rm -f $@; echo "eco-top: the router left violations, see $(TOP_BUILD)/reports/eco_$${mode}_drc.rpt" >&2; exit 1; }; \
+	done
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/eco.odb top-hashes
 	$(call stage_hash,$< flow/common/finish.tcl $(top_route_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash

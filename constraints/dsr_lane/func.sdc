@@ -7,6 +7,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# data edges, derived in doc/specification.rst
+set_max_transition -data_path 0.9 [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.04 [all_outputs]

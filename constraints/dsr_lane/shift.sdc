@@ -7,6 +7,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# data edges, derived in doc/specification.rst
+set_max_transition -data_path 0.9 [all_clocks]
+
 # scan enable stays free, so capture cycles (test_mode 1, scan_en 0) are timed on the scan clock too
 
 # drivers and loads

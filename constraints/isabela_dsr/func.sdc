@@ -11,6 +11,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# data edges, derived in doc/specification.rst
+set_max_transition -data_path 0.9 [all_clocks]
+
 # test_mode is 0 in functional operation, so the clock mux passes reg_clk and both reset synchronizers
 # are in use
 set_case_analysis 0 [get_ports test_mode]

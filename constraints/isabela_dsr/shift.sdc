@@ -7,6 +7,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# data edges, derived in doc/specification.rst
+set_max_transition -data_path 0.9 [all_clocks]
+
 # test_mode is 1 in scan test, so the clock mux clocks the register port from clk and the reset
 # synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]

@@ -56,8 +56,10 @@ read_sdc $root/constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+set_max_transition $data_transition [current_design]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 
 # hold at both corners, the macro inputs with more margin

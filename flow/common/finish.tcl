@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $root/flow/common/route_config.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 source $root/flow/common/timing.tcl
 set_propagated_clock [all_clocks]

@@ -84,8 +84,10 @@ report_tns -max -digits 3 >> $reports/groute_slack_before.txt
 report_worst_slack -min -digits 3 >> $reports/groute_slack_before.txt
 
 global_route -start_incremental
+set_max_transition $data_transition [current_design]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 set macros_in [macro_inputs]
 set_min_delay $macro_hold_extra -to $macros_in
 repair_timing -hold -hold_margin $hold_margin

@@ -11,6 +11,10 @@ set setup_margin 0.0
 set cap_margin 0
 set slew_margin 0
 
+# The constraints bound data edges on the clocks' data paths. Repair holds every net to that bound, also
+# scan enable and the test inputs, which the functional constraints hold constant.
+set data_transition 0.9
+
 # The macros' inputs lose about 0.05 ns of hold at the fast corner between the placement estimate and
 # sign-off's extraction, so hold repair asks them for that much more. The minimum delay is set in the
 # repair session only and never reaches the committed constraints.
@@ -34,6 +38,10 @@ set antenna_margin 10
 
 # detailed route
 set route_iterations 64
+
+# repair on extracted wires after routing, with the slews a quarter inside the bound, since sign-off's
+# extraction reads long nets up to a tenth slower than the flow's
+set eco_slew_margin 25
 
 # fillers
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,25 @@
+source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $root/flow/common/route_config.tcl
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_FROM)
+set reports $build/reports
+file mkdir $reports
+
+# one mode a session: shift times scan enable, which the functional constraints hold constant
+set ::clock_tree_built 1
+read_sdc $root/constraints/$design/$mode.sdc
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_propagated_clock [all_clocks]
+set_max_transition $data_transition [current_design]
+
+# repair on extracted wires, then routing of the changed nets
+set rcx_rules $platform_dir/rcx_patterns.rules
+set eco_drc_report $reports/eco_${mode}_drc.rpt
+source $::env(ECO_HOOK)
+check_placement
+set violations [check_antennas -report_file $reports/eco_${mode}_antennas.txt]
+if {$violations > 0} { error "$violations antenna violations after the $mode repair" }
+
+write_db $::env(ECO_TO)
