@@ -79,7 +79,10 @@ set spine_stripe_pitch 75.6
 # topmetal2 stays at 5 um, since wider lines bring in the kit's 5 um spacing rule TM2.bR against every line beside them
 set die_stripe_width 5.0
 set die_stripe_pitch 75.6
-set die_stripe_offset 18.9
+# the stripes lie symmetric about the die's horizontal centre line (centres at 9.45 um plus multiples of
+# 37.8 um), so that they cross every lane, mirrored or not, at the same lane-local heights, where the
+# lane's topmetal2 fill leaves them room
+set die_stripe_offset 24.57
 set fifo_stripe_width 2.0
 set fifo_stripe_pitch 37.8
 set fifo_stripe_offset 10.0
