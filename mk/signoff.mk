@@ -12,7 +12,7 @@ define signoff_whole
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 endef
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top
 
 signoff-lane: gds-lane views-lane
 	$(call signoff_whole,signoff/dsr_lane.toml,build/signoff/dsr_lane)
@@ -23,18 +23,3 @@ signoff-top: signoff-lane gds-top
 
 signoff: signoff-top
 	$(MAKE) own-checks
-
-# hand-off views of both levels
-handoff_lane := build/dsr_lane/final.gds build/dsr_lane/final.v build/dsr_lane/final.spef \
-  build/isabela_dsr/views/dsr_lane.lef build/isabela_dsr/views/dsr_lane_slow.lib \
-  build/isabela_dsr/views/dsr_lane_typ.lib build/isabela_dsr/views/dsr_lane_fast.lib \
-  constraints/dsr_lane/func.sdc constraints/dsr_lane/shift.sdc
-handoff_top := build/isabela_dsr/final.gds build/isabela_dsr/final.v build/isabela_dsr/final.spef \
-  constraints/isabela_dsr/func.sdc constraints/isabela_dsr/shift.sdc
-
-handoff: gds-lane views-lane gds-top
-	@mkdir -p build/handoff/dsr_lane build/handoff/isabela_dsr
-	cp $(handoff_lane) build/handoff/dsr_lane/
-	cp $(handoff_top) build/handoff/isabela_dsr/
-	cp doc/memory_map.rst build/handoff/
-	@echo "hand-off views in build/handoff"

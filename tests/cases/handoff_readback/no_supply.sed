@@ -1,0 +1,2 @@
+/^  PIN VDD$/,/^  END VDD$/d
+/^  PIN VSS$/,/^  END VSS$/d
