@@ -27,7 +27,16 @@ sky130_reference_dont_use = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 .PHONY: sky130-reference
 sky130-reference: $(SKY130_REFERENCE_DIR)/$(SKY130_REFERENCE_TOP).v
 
-$(SKY130_REFERENCE_DIR)/$(SKY130_REFERENCE_TOP).v: $(SKY130_REFERENCE_RTL) $(SKY130_REFERENCE_SDC) $(filter %.tcl,$(SKY130_REFERENCE_SYNTH))
+# reruns on the content of its inputs, not their dates
+.PHONY: sky130-reference-hashes
+sky130-reference-hashes:
+
+$(SKY130_REFERENCE_DIR)/synth.hash: sky130-reference-hashes
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH_VERSION) $(strip $(SKY130_REFERENCE_RTL))'; sha256sum $(SKY130_REFERENCE_RTL) $(SKY130_REFERENCE_SDC) $(filter %.tcl,$(SKY130_REFERENCE_SYNTH)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SKY130_REFERENCE_DIR)/$(SKY130_REFERENCE_TOP).v: $(SKY130_REFERENCE_DIR)/synth.hash
 	@test -n "$(PDK_ROOT)" || { echo "sky130-reference: PDK_ROOT is not set" >&2; exit 1; }
 	@test -n "$(filter-out rtl/sky130/%,$(SKY130_REFERENCE_RTL))" || { echo "sky130-reference: no design sources besides the wrappers" >&2; exit 1; }
 	mkdir -p $(@D)
