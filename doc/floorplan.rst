@@ -836,3 +836,239 @@ ideal clocks and parasitics estimated from placement (T1).
 
 There is one tie cell for each constant pin. They hold the FIFOs' BIST, mask
 and delay inputs and the reset pins of the flops that have no reset.
+
+Fill
+----
+
+Both levels are filled after their GDS is written. ``flow/common/fill.py``
+reads ``build/NAME/final.gds`` in KLayout's Python module and writes
+``build/NAME/filled.gds``, which sign-off reads. Fill shapes are plain
+rectangles on the kit's filler purpose (datatype 22) in the level's own top
+cell. The settings of both levels are in ``flow/dsr_lane/fill.tcl``, which the
+top's grid stage reads as well. The top takes the fill of its lanes from the
+filled lane layout, so each lane carries its own fill and the top fills only
+around the lanes.
+
+Each layer is filled with its largest tile first and then with smaller tiles
+in what is left. Tiles keep the pattern's space from one another, and a tile
+that would come nearer to a tile of a neighbouring area is dropped. The rule
+values are read from the kit's ``sg13g2_tech_default.json`` at run time, and the
+script stops when a pattern below breaks one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - tiles (um)
+     - space (um)
+     - distance to drawn shapes (um)
+   * - Metal1 to Metal4
+     - 5 x 5, 5 x 2, 2 x 5, 2 x 2
+     - 0.6 (MFil.b)
+     - 0.6 (MFil.c asks 0.42)
+   * - Metal5
+     - 5 x 5, 5 x 2, 2 x 5, 2 x 2
+     - 1.2 (the kit's pattern)
+     - 1.0
+   * - TopMetal1, TopMetal2
+     - 10 x 10, 10 x 5, 5 x 10, 5 x 5
+     - 3.1 (TM1Fil.b and TM2Fil.b ask 3.0)
+     - 3.5 (TM1Fil.c and TM2Fil.c ask 3.0)
+   * - Activ
+     - 3.4 x 3.4
+     - 1.6
+     - AFil.c1, AFil.c, AFil.d, AFil.e and AFil.i
+   * - GatPoly
+     - 5.0 x 1.4
+     - 3.6
+     - GFil.d, GFil.e and GFil.f
+
+Metal1 to Metal4 can be filled only in the logic band and the channel, so
+they take the least space of the rules. At 0.6 um from the rails a 2 um tile
+fits into a row of filler cells. The kit's own fill script notes that exactly
+3.0 um between TopMetal tiles gives random markers, so the space is 3.1 um. No tile is longer than 10 um, so no fill edge runs beside another line
+for more than 50 um and TM2.bR never applies to the fill.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - layers
+     - size (um)
+   * - every drawn shape of the layer, and its nofill and slit shapes
+     - all
+     - the distance above
+   * - every macro (the lane's banks, the top's FIFOs)
+     - Metal1 to Metal4
+     - outline and a halo of 2.0
+   * - every cell outline (standard cells, filler cells, macros)
+     - Activ, GatPoly
+     - outline
+   * - band along the die edges
+     - all
+     - 3.0
+   * - band along each die edge with signal pins
+     - all
+     - 10.0
+   * - each lane outline, at the top
+     - all
+     - outline and a band of 2.0
+   * - bands kept for the top's TopMetal2 stripes, in the lane
+     - TopMetal2
+     - 13.0 around each stripe centre
+
+The banks and FIFOs draw no Metal5 or TopMetal, so those layers are filled
+over them. The top's router sees the lane as one obstruction and may route
+along its outline at the least spacing. The 3.0 um band keeps the lane's fill
+3 um away from such wires. The pin band leaves the top room to land its wires
+and vias on the 1 um deep pins of the lane's lower edge from any side. The
+top's own band of 2.0 um keeps its fill at least 5 um from a lane's fill.
+
+Device fill is added only to a level that misses the kit's Activ or GatPoly
+density rules, and only outside every cell outline. Unfilled, the lane has
+37.6% Activ and 19.1% GatPoly and the top 35.6% and 19.5%, so neither level
+gets device fill. The top's Activ is only 0.6 points above its minimum, since
+its spine and margins hold little Activ. A top with a smaller share of lanes
+will need Activ fill between its cells.
+
+TopMetal2 in the lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane draws no TopMetal2, but its own density run asks 25%. Its fill
+leaves bands free for the top's stripes, which are 5.0 um wide with their
+centres at die y = 9.45 + 37.8k. A north lane stands at y = 1,315.44 in
+orientation R0, and a south lane at y = 22.68 mirrored about the x axis, so a
+die y of Y lies at these lane y::
+
+   north:  Y - 1,315.44           = 9.45 + 37.8k - 1,315.44  = 17.01 + 37.8 (k - 35)
+   south:  22.68 + 986.58 - Y     = 1,009.26 - 9.45 - 37.8k  = 17.01 + 37.8 (26 - k)
+
+Every stripe therefore crosses all four lanes at lane y = 17.01 + 37.8j, and 26
+of them cross the lane (j from 0 to 25). The band around each centre holds the
+half stripe, TM2Fil.c and a margin of 1.0 um, 2.5 + 3.0 + 1.0 = 6.5 um on each
+side. Between two bands 37.8 - 13.0 = 24.8 um are left, which take two rows of
+10 um tiles at 3.1 um space (23.1 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting in ``flow/dsr_lane/fill.tcl``
+     - value (um)
+   * - ``stripe_first``, ``stripe_pitch``, ``stripe_width``
+     - 17.01, 37.8, 5.0
+   * - ``stripe_clearance``, on each side of a stripe
+     - 4.0
+   * - ``stripe_obstruction_overlap``
+     - 1.0
+
+The top's router must keep its TopMetal2 wires off this fill. The top's grid
+stage therefore adds TopMetal2 routing obstructions of its own over each lane
+(``flow/isabela_dsr/pdn.tcl``, 27 a lane), over the whole lane but an 11.0 um
+band around each stripe centre, mirrored with the lane. Each obstruction
+reaches 1.0 um past the fill below it, because the router keeps TM2.b
+(2.0 um) from an obstruction and TM2Fil.c asks 3.0 um between the fill and a
+wire. The lane's abstract leaves TopMetal2 free, since with obstructions there
+the grid builder cuts every stripe over the lanes and no lane supply pin is
+joined. A 5 um stripe fits its band with 3 um to each side, so the top routes
+no signal over the lanes on TopMetal2. The bands hold only while the top's
+stripes lie on 9.45 + 37.8k. Sign-off reads a lane as a black box at the top
+and does not hold the top's wires to the lane's fill, so the own check
+``fill-flat`` runs the kit's fill rules flat over the filled top.
+
+Densities
+~~~~~~~~~
+
+Global densities are those of the kit's density deck. The worst window is the
+lowest 800 x 800 um window after fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - lane before (%)
+     - lane after (%)
+     - lane worst window (%)
+     - top before (%)
+     - top after (%)
+     - top worst window (%)
+     - limits, global and window (%)
+   * - Activ
+     - 37.6
+     - 37.6
+     - 37.3
+     - 35.6
+     - 35.6
+     - 33.5
+     - 35 to 55, 25 to 65
+   * - GatPoly
+     - 19.1
+     - 19.1
+     -
+     - 19.5
+     - 19.5
+     -
+     - 15 or more
+   * - Metal1
+     - 34.0
+     - 38.0
+     - 38.3
+     - 31.2
+     - 39.4
+     - 37.8
+     - 35 to 60, 25 to 75
+   * - Metal2
+     - 32.4
+     - 36.2
+     - 33.4
+     - 28.6
+     - 38.2
+     - 33.8
+     - 35 to 60, 25 to 75
+   * - Metal3
+     - 36.7
+     - 40.8
+     - 37.7
+     - 32.6
+     - 41.0
+     - 36.9
+     - 35 to 60, 25 to 75
+   * - Metal4
+     - 36.5
+     - 44.4
+     - 41.8
+     - 32.2
+     - 45.1
+     - 41.1
+     - 35 to 60, 25 to 75
+   * - Metal5
+     - 9.8
+     - 45.8
+     - 42.8
+     - 9.4
+     - 43.1
+     - 36.7
+     - 35 to 60, 25 to 75
+   * - TopMetal1
+     - 5.8
+     - 45.1
+     -
+     - 6.0
+     - 43.8
+     -
+     - 25 to 70
+   * - TopMetal2
+     - 0.0
+     - 39.2
+     -
+     - 13.4
+     - 49.6
+     -
+     - 25 to 70
+
+No window is above 53%. Metal1 to Metal4 stay below the middle of their range,
+because the banks, 72% of the lane, take no fill on those layers. The top's
+figures over the lanes count each lane's own fill, and its TopMetal2 figure
+counts its stripes at 13%.

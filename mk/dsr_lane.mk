@@ -105,7 +105,7 @@ LANE_PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout -k 10 600 openroad -gui -no
 cts-lane: $(LANE_BUILD)/cts.odb
 groute-lane: $(LANE_BUILD)/groute.odb $(LANE_BUILD)/groute.png
 route-lane: $(LANE_BUILD)/final.odb
-gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
+gds-lane: $(LANE_BUILD)/filled.gds $(LANE_BUILD)/final.png
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/placed.odb lane-hashes
 	$(call stage_hash,$< flow/common/cts.tcl $(ROUTER_TREE_HOOK) $(lane_route_flow),$(ROUTER_VERSION))
@@ -150,6 +150,16 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/common/stream.py
 	$(call lane_stage,gds,$(STREAM_PYTHON) flow/common/stream.py --def $(LANE_BUILD)/final.def --top $(LANE) \
 	  --tech $(kit_platform)/sg13g2.lyt --lef $(lane_lef) --gds $(lane_gds) --out $@)
+
+# metal fill, with bands kept free for the top's topmetal2 stripes
+FILL_THREADS ?= 4
+
+$(LANE_BUILD)/fill.hash: $(LANE_BUILD)/final.gds lane-hashes
+	$(call stage_hash,$< flow/common/fill.py flow/$(LANE)/fill.tcl $(kit_fill_rules),$(STREAM_VERSION))
+
+$(LANE_BUILD)/filled.gds: $(LANE_BUILD)/fill.hash
+	$(call lane_stage,fill,$(STREAM_PYTHON) flow/common/fill.py --gds $(LANE_BUILD)/final.gds --top $(LANE) \
+	  --settings flow/$(LANE)/fill.tcl --stripe-bands --threads $(FILL_THREADS) --out $@)
 
 $(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/$(LANE)/picture.tcl
 	$(call lane_stage,final_picture,PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE=$@ $(LANE_PICTURE_RUN) flow/$(LANE)/picture.tcl)

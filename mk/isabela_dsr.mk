@@ -70,7 +70,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.hash
 	$(call top_stage,scan,$(ROUTER_RUN) flow/common/scan_swap.tcl)
 
 $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/scan.odb top-hashes
-	$(call stage_hash,$< flow/$(TOP)/pdn.tcl $(top_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< flow/$(TOP)/pdn.tcl flow/dsr_lane/fill.tcl $(top_flow),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash
 	$(call top_stage,pdn,$(ROUTER_RUN) flow/$(TOP)/pdn.tcl)
@@ -97,7 +97,7 @@ top_gds := $(kit_platform)/gds/sg13g2_stdcell.gds $(top_macros:%=$(kit_sram)/gds
 cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/final.odb
-gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+gds-top: $(TOP_BUILD)/filled.gds $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb top-hashes
 	$(call stage_hash,$< flow/common/cts.tcl $(ROUTER_TREE_HOOK) $(top_route_flow),$(ROUTER_VERSION))
@@ -144,6 +144,19 @@ $(TOP_BUILD)/gds.hash: $(TOP_BUILD)/final.odb top-hashes
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 	$(call top_stage,gds,$(STREAM_PYTHON) flow/common/stream.py --def $(TOP_BUILD)/final.def --top $(TOP) \
 	  --tech $(kit_platform)/sg13g2.lyt --lef $(top_lef) --gds $(top_gds) --block dsr_lane=$(TOP_LANE_GDS) --out $@)
+
+# metal fill around the lanes, each lane's own fill taken from its filled layout, which is read by
+# content only, as the lane's unfilled layout above
+TOP_LANE_FILLED ?= build/dsr_lane/filled.gds
+TOP_FILL_THREADS ?= 4
+
+$(TOP_BUILD)/fill.hash: $(TOP_BUILD)/final.gds top-hashes
+	@test -f $(TOP_LANE_FILLED) || { echo "fill-top: no filled lane layout $(TOP_LANE_FILLED)" >&2; exit 1; }
+	$(call stage_hash,$< $(TOP_LANE_FILLED) flow/common/fill.py flow/dsr_lane/fill.tcl $(kit_fill_rules),$(STREAM_VERSION))
+
+$(TOP_BUILD)/filled.gds: $(TOP_BUILD)/fill.hash
+	$(call top_stage,fill,$(STREAM_PYTHON) flow/common/fill.py --gds $(TOP_BUILD)/final.gds --top $(TOP) \
+	  --settings flow/dsr_lane/fill.tcl --block dsr_lane=$(TOP_LANE_FILLED) --threads $(TOP_FILL_THREADS) --out $@)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
 	$(call top_stage,final_picture,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ $(PICTURE_RUN) flow/$(TOP)/picture.tcl)

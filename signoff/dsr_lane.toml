@@ -8,7 +8,11 @@ build = "build"
 [files]
 synth = "$build/dsr_lane/synth.v"
 def = "$build/dsr_lane/final.def"
-gds = "$build/dsr_lane/final.gds"
+gds = "$build/dsr_lane/filled.gds"
+
+# fill is added to the GDS after routing, so the kit's density rules are judged
+[decks]
+density = true
 
 [[mode]]
 name = "func"

@@ -8,7 +8,11 @@ build = "build"
 [files]
 synth = "$build/isabela_dsr/synth.v"
 def = "$build/isabela_dsr/final.def"
-gds = "$build/isabela_dsr/final.gds"
+gds = "$build/isabela_dsr/filled.gds"
+
+# fill is added to the GDS after routing, so the kit's density rules are judged
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -27,7 +31,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "dsr_lane"
 lef = "$build/isabela_dsr/views/dsr_lane.lef"
-gds = "$build/dsr_lane/final.gds"
+gds = "$build/dsr_lane/filled.gds"
 lib = { slow = "$build/isabela_dsr/views/dsr_lane_slow.lib", typ_1p20V_25C = "$build/isabela_dsr/views/dsr_lane_typ.lib", fast = "$build/isabela_dsr/views/dsr_lane_fast.lib" }
 
 [[inserted]]

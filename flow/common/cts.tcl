@@ -50,6 +50,33 @@ foreach inst [$block getInsts] {
 }
 puts "gated clocks given a tree: $patched"
 
+# A clock mux input ends a clock net that the tree builder does not balance, since case analysis
+# stops the tree there in one mode. An input far from its driver gets a buffer half way, so that
+# its edge stays within the data bound in the mode that does not select it.
+set dbu [$block getDefUnits]
+set mux_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {clock_mux\.u_mux$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "S"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found_load load_x load_y
+    if {!$found || !$found_load} continue
+    set distance [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
+    if {$distance < $clock_mux_buffer_distance} continue
+    regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _ stem
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+      -buffer_name ${stem}_far -net_name ${stem}_far
+    incr mux_buffers
+  }
+}
+puts "clock mux inputs given a buffer: $mux_buffers"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $root/constraints/$design/func.sdc

@@ -17,6 +17,7 @@ set_max_transition $data_transition [current_design]
 # repair on extracted wires, then routing of the changed nets
 set rcx_rules $platform_dir/rcx_patterns.rules
 set eco_drc_report $reports/eco_${mode}_drc.rpt
+set eco_hold [expr {$mode in $eco_hold_modes}]
 source $::env(ECO_HOOK)
 check_placement
 set violations [check_antennas -report_file $reports/eco_${mode}_antennas.txt]

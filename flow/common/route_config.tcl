@@ -5,6 +5,7 @@ set cts_max_slew 0.20
 set cts_max_skew 0.25
 set small_clock_loads 10
 set clock_leaf_buffer sg13g2_buf_4
+set clock_mux_buffer_distance 300
 
 # repair after the tree
 set setup_margin 0.0
@@ -42,6 +43,11 @@ set route_iterations 64
 # repair on extracted wires after routing, with the slews a quarter inside the bound, since sign-off's
 # extraction reads long nets up to a tenth slower than the flow's
 set eco_slew_margin 25
+
+# Shift clocks the register port's flops from clk through its clock mux, a tree that the functional
+# hold repair before routing never times, so the shift repair also mends hold.
+set eco_hold_modes {shift}
+set eco_hold_margin 0.05
 
 # fillers
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,6 +3,7 @@ common_flow := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty
 
 kit_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 kit_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+kit_fill_rules := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_VERSION := $(shell $(STREAM_PYTHON) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
 

@@ -44,5 +44,40 @@ add_pdn_connect -grid fifos -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The lanes' topmetal2 fill lies between the bands of the stripes. It is kept from the router by
+# obstructions of the top, not of the lane's abstract, because the grid builder would otherwise cut
+# every stripe over the lanes.
+source $root/flow/dsr_lane/fill.tcl
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+set half [expr {$stripe_width / 2.0 + $stripe_clearance - $stripe_obstruction_overlap}]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  set box [$inst getBBox]
+  set height [expr {[$box dy] / double($dbu)}]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set mirrored [expr {[$inst getOrient] in {MX R180}}]
+  set centre $stripe_first
+  while {$centre + $half > 0} { set centre [expr {$centre - $stripe_pitch}] }
+  set low 0.0
+  while {$low < $height} {
+    set high [expr {min($height, $centre - $half)}]
+    if {$high > $low} {
+      if {$mirrored} {
+        set y1 [expr {$bottom + $height - $high}]
+        set y2 [expr {$bottom + $height - $low}]
+      } else {
+        set y1 [expr {$bottom + $low}]
+        set y2 [expr {$bottom + $high}]
+      }
+      odb::dbObstruction_create $block $topmetal2 [$box xMin] [expr {round($y1 * $dbu)}] [$box xMax] [expr {round($y2 * $dbu)}]
+      incr obstructions
+    }
+    set low [expr {max($low, $centre + $half)}]
+    set centre [expr {$centre + $stripe_pitch}]
+  }
+}
+puts "lane fill obstructions on topmetal2: $obstructions"
+
 write_db $build/pdn.odb
 write_def $build/pdn.def
