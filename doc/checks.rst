@@ -1,16 +1,16 @@
 Own checks
 ==========
 
-Eight checks of the project's own cover what the sign-off command does not.
+Nine checks of the project's own cover what the sign-off command does not.
 Four run in the simulator: that the IHP netlists give the sky130 reference's
 voxel stream cycle for cycle, that no control output is unknown from X, that
 every scan chain shifts, and that a gather reaches the lane's voxel port in
 time. Three of them run the top in one workload harness,
 ``checks/cycle_match_tb.sv``, and the simulator's command lines are in
-``tools/checks.mk``. Four more read the layouts: timing of the whole chip
+``tools/checks.mk``. Five more read the layouts: timing of the whole chip
 flat across both levels in OpenSTA, the kit's TopMetal2 rule TM2.bR on the
 top's GDS in KLayout, the top's floorplan targets in OpenROAD, and the
-antenna rules on the GDS of both levels in KLayout.
+antenna rules and the metal fill rules on the GDS of both levels in KLayout.
 
 ``make own-checks`` runs every check and every bad input, each in its own
 make, prints one line a target with its time and ends with the number of
@@ -272,11 +272,11 @@ TopMetal2 spacing
 -----------------
 
 ``make tm2-spacing`` measures the kit's rule TM2.bR on
-``build/isabela_dsr/final.gds`` with ``checks/tm2_spacing.py`` in KLayout's
-Python module. Where one of two TopMetal2 lines is wider than 5.0 um and the
-two run side by side for more than 50.0 um, they must stand at least 5.0 um
-apart. The kit's deck holds TM2.bR among its recommended rules, which run
-only when asked for.
+``build/isabela_dsr/filled.gds``, the final layout with its fill, with
+``checks/tm2_spacing.py`` in KLayout's Python module. Where one of two
+TopMetal2 lines is wider than 5.0 um and the two run side by side for more
+than 50.0 um, they must stand at least 5.0 um apart. The kit's deck holds
+TM2.bR among its recommended rules, which run only when asked for.
 
 The drawing layer is looked up by name in the kit's KLayout layer map
 (TopMetal2, purpose NET, 134/0). Every shape on it in the top cell and its
@@ -401,6 +401,69 @@ report, a report of another cell and a report that lacks any of the deck's
 31 rules. KLayout exits with 0 when it cannot write the report, so only the
 report shows that the deck ran to its end.
 
+Flat fill rules
+---------------
+
+``make fill-flat`` runs the kit's DRC runner (``run_drc.py``) with only its
+fill rule tables on the filled GDS of both levels and fails on any marker.
+The sign-off command runs the kit's DRC on the top with each lane as a black
+box, since the lane passed its own run, so it never measures a top-level wire
+over a lane against the lane's own fill. This check stands in for it there,
+because the top's GDS holds the four lanes as drawn. The runner keeps its
+default hierarchical mode (deep), which measures shapes across cell
+boundaries, so a top-level wire is measured against the fill inside a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - rules
+     - space of fill to drawn metal
+   * - ``metalnfiller``
+     - M1Fil.c to M5Fil.c, M1Fil.a2 to M5Fil.a2
+     - 0.42 um
+   * - ``topmetal1filler``
+     - TM1Fil.c, TM1Fil.a1
+     - 3.0 um
+   * - ``topmetal2filler``
+     - TM2Fil.c, TM2Fil.a1
+     - 3.0 um
+
+The ``.a`` rules limit the width of a fill tile (5.0 um on Metal1 to Metal5,
+10.0 um on TopMetal1 and TopMetal2). The runner splits the tables over
+separate KLayout processes (``--mp=4``) with four threads each
+(``CHECK_THREADS``) and merges their reports into
+``build/own_checks/fill_flat/NAME/filled_TOP_full.lyrdb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top cell
+     - GDS
+     - time (s)
+   * - lane
+     - ``dsr_lane``
+     - ``build/dsr_lane/filled.gds``
+     - 41
+   * - top
+     - ``isabela_dsr``
+     - ``build/isabela_dsr/filled.gds``
+     - 123
+
+The two levels run one after the other, and each run is stopped after 360 s
+(``CHECK_FILL_LIMIT``). The ``metalnfiller`` table takes most of the time,
+about 100 s on the top, while the two TopMetal tables end within 30 s.
+
+``checks/drc_report.py`` reads the runner's log and the merged report and
+prints, for every rule with markers, the number of markers, the rule's text
+and the first five locations. A marker in a lane's own cell is given in that
+cell's coordinates. The runner exits with 1 both on markers and when a table
+fails, so the check also fails on a time-out, an exit status above 1, a log
+without the runner's closing line of run time, a table that raised an
+exception, a missing or unreadable report, a report of another cell, a
+marker that cannot be read and a report that lacks any of the 14 rules.
+
 Bad inputs
 ----------
 
@@ -488,6 +551,24 @@ the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
    * - ``antenna-strict-bad``
      - ``antenna_fault/make_gds.py``
      - the same layout with a limit of 0.5 s
+     - time-out
+   * - ``fill-flat-bad``
+     - ``fill_flat/tm2_wire.py``
+     - the top's filled GDS with a drawn TopMetal2 wire 2 um wide from the
+       south to the north edge of the south east lane, centred in the gap
+       between two columns of the lane's fill nearest its centre
+     - TM2Fil.c
+   * - ``fill-flat-bad``
+     - ``fill_flat/missing_rules.sed``
+     - the report of that run without its two TopMetal1 filler rules
+     - the report lacks 2 of 14 rules
+   * - ``fill-flat-bad``
+     - none
+     - the lane's filled GDS run with ``isabela_dsr`` as its top cell
+     - every table of the runner crashes
+   * - ``fill-flat-bad``
+     - ``fill_flat/tm2_wire.py``
+     - the layout with the wire and a limit of 5 s
      - time-out
 
 .. list-table::
@@ -705,3 +786,7 @@ What the checks leave out
 * Strict antennas: the rules of the kit's antenna deck alone, without a
   margin below the limits. Markers are gates, not grouped by net, and the
   GDS names no nets.
+* Flat fill rules: the kit's spacing and width rules of metal fill alone,
+  not the density rules or any other table. TM2Fil.c and the other spacing
+  rules measure fill beside drawn metal, so a fill tile that overlaps drawn
+  metal gives no marker.

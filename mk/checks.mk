@@ -205,7 +205,8 @@ CHECK_TOP_PLACED ?= build/isabela_dsr/placed.def
 CHECK_LANE_DEF ?= build/dsr_lane/final.def
 CHECK_TOP_SPEF ?= build/isabela_dsr/final.spef
 CHECK_LANE_SPEF ?= build/dsr_lane/final.spef
-CHECK_TOP_GDS ?= build/isabela_dsr/final.gds
+CHECK_LANE_FILLED_GDS ?= build/dsr_lane/filled.gds
+CHECK_TOP_FILLED_GDS ?= build/isabela_dsr/filled.gds
 CHECK_TOP_VIEWS ?= build/isabela_dsr/views
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -281,7 +282,7 @@ flat-timing-bad:
 	$(call check_expect,hold_margin,^FAIL hold func fast,$(call check_flat_run,$(check_flat_bad)/hold_margin.log,func,fast,$(check_flat_bad)/hold_margin.sdc,$(check_lane_parasitics))); \
 	test $$missed -eq 0
 
-# the kit's TM2.bR on the top's GDS, measured in KLayout
+# the kit's TM2.bR on the top's filled GDS, measured in KLayout
 
 check_tm2 = $(CHECKS_BUILD)/tm2_spacing
 check_layer_map = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -293,9 +294,9 @@ check_tm2_run = $(CHECK_PYTHON) checks/tm2_spacing.py --gds $(2) --map $(check_l
 
 tm2-spacing:
 	@mkdir -p $(check_tm2)
-	@$(call check_require,$(CHECK_TOP_GDS) $(check_layer_map))
-	@$(call check_identify,$(CHECK_TOP_GDS))
-	@$(call check_tm2_run,$(check_tm2)/top.log,$(CHECK_TOP_GDS),--top isabela_dsr)
+	@$(call check_require,$(CHECK_TOP_FILLED_GDS) $(check_layer_map))
+	@$(call check_identify,$(CHECK_TOP_FILLED_GDS))
+	@$(call check_tm2_run,$(check_tm2)/top.log,$(CHECK_TOP_FILLED_GDS),--top isabela_dsr)
 
 # a layout of cases on both sides of the rule, and a wide strap beside the top's lowest stripe
 check_tm2_bad = $(check_tm2)/bad
@@ -303,13 +304,13 @@ check_tm2_cases = tests/cases/tm2_spacing
 
 tm2-spacing-bad:
 	@mkdir -p $(check_tm2_bad)
-	@$(call check_require,$(CHECK_TOP_GDS) $(check_layer_map))
+	@$(call check_require,$(CHECK_TOP_FILLED_GDS) $(check_layer_map))
 	@$(CHECK_PYTHON) $(check_tm2_cases)/draw.py --shapes $(check_tm2_cases)/boundary.txt --map $(check_layer_map) \
 	  --out $(check_tm2_bad)/boundary.gds > $(check_tm2_bad)/draw.log 2>&1 || { cat $(check_tm2_bad)/draw.log >&2; exit 1; }
 	@$(CHECK_PYTHON) $(check_tm2_cases)/draw.py --shapes $(check_tm2_cases)/strap_beside.txt --map $(check_layer_map) \
-	  --base $(CHECK_TOP_GDS) --out $(check_tm2_bad)/strap_beside.gds >> $(check_tm2_bad)/draw.log 2>&1 || { cat $(check_tm2_bad)/draw.log >&2; exit 1; }
+	  --base $(CHECK_TOP_FILLED_GDS) --out $(check_tm2_bad)/strap_beside.gds >> $(check_tm2_bad)/draw.log 2>&1 || { cat $(check_tm2_bad)/draw.log >&2; exit 1; }
 	@missed=0; \
-	$(call check_expect,strap_beside,^FAIL TM2.bR at \(250.00$(check_comma) 45.58\),$(call check_tm2_run,$(check_tm2_bad)/strap_beside.log,$(check_tm2_bad)/strap_beside.gds,--top isabela_dsr)); \
+	$(call check_expect,strap_beside,^FAIL TM2.bR at \(250.00$(check_comma) 51.25\),$(call check_tm2_run,$(check_tm2_bad)/strap_beside.log,$(check_tm2_bad)/strap_beside.gds,--top isabela_dsr)); \
 	{ $(call check_tm2_run,$(check_tm2_bad)/boundary.log,$(check_tm2_bad)/boundary.gds,); } > /dev/null; \
 	found=$$(grep -c '^FAIL TM2.bR at' $(check_tm2_bad)/boundary.log); wanted=$$(grep -c . $(check_tm2_cases)/boundary_expected.txt); \
 	while read -r place; do \
@@ -376,8 +377,6 @@ top-floorplan-bad:
 check_antenna = $(CHECKS_BUILD)/antenna
 check_antenna_kit = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 check_antenna_deck = $(check_antenna)/strict.drc
-CHECK_LANE_FILLED_GDS ?= build/dsr_lane/filled.gds
-CHECK_TOP_FILLED_GDS ?= build/isabela_dsr/filled.gds
 CHECK_ANTENNA_LIMIT ?= 720
 
 # The deck reads its rule values next to itself, so the copy points script_dir back at the kit. A kit
@@ -431,10 +430,71 @@ antenna-strict-bad: $(check_antenna_deck)
 	$(call check_expect,time_limit,^FAIL antenna_fault: time-out,$(call check_antenna_run,$(check_antenna_bad),time_limit,$(check_antenna_bad)/antenna_fault.gds,antenna_fault,0.5); $(call check_antenna_judge,$(check_antenna_bad),time_limit,antenna_fault,0.5)); \
 	test $$missed -eq 0
 
+.PHONY: fill-flat fill-flat-bad
+
+# the kit's fill rules over the filled GDS of both levels, the top with its lanes as drawn
+
+check_fill = $(CHECKS_BUILD)/fill_flat
+check_fill_runner = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+check_fill_tables = metalnfiller topmetal1filler topmetal2filler
+CHECK_FILL_LIMIT ?= 360
+
+# $(call check_fill_report,DIR,NAME,GDS,TOP) is where the runner merges the reports of its tables
+check_fill_report = $(1)/$(2)/$(basename $(notdir $(3)))_$(4)_full.lyrdb
+
+# $(call check_fill_run,DIR,NAME,GDS,TOP,LIMIT) runs the tables into DIR/NAME and writes the exit status and
+# seconds to DIR/NAME.status. The runner exits with 1 on markers and on errors alike, so its log and report
+# decide.
+check_fill_run = rm -rf $(1)/$(2) $(1)/$(2).status; start=$$(date +%s); \
+  timeout -k 30 $(5) $(CHECK_PYTHON) $(check_fill_runner) --path=$(3) --topcell=$(4) $(addprefix --table=,$(check_fill_tables)) \
+  --run_dir=$(1)/$(2) --mp=4 --density_thr=$(CHECK_THREADS) > $(1)/$(2).log 2>&1; \
+  echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).status
+
+# $(call check_fill_judge,DIR,NAME,REPORT,TOP,LIMIT) passes on a finished run and a report without markers
+check_fill_judge = read -r runner_exit runner_seconds < $(1)/$(2).status || { echo "FAIL $(4): the runner left no status"; false; } \
+  && echo "$@: $(4) $$runner_seconds s" \
+  && if test $$runner_exit -eq 124; then echo "FAIL $(4): time-out, the runner reached its limit of $(5) s"; false; \
+  elif test $$runner_exit -gt 1; then echo "FAIL $(4): the runner exited with $$runner_exit"; tail -n 5 $(1)/$(2).log; false; \
+  else $(CHECK_PYTHON) checks/drc_report.py --log $(1)/$(2).log --report $(3) --top $(4) $(addprefix --table ,$(check_fill_tables)); fi
+
+fill-flat:
+	@mkdir -p $(check_fill)
+	@$(call check_require,$(check_fill_runner) $(CHECK_LANE_FILLED_GDS) $(CHECK_TOP_FILLED_GDS))
+	@$(call check_identify,$(CHECK_LANE_FILLED_GDS) $(CHECK_TOP_FILLED_GDS))
+	@$(call check_fill_run,$(check_fill),lane,$(CHECK_LANE_FILLED_GDS),dsr_lane,$(CHECK_FILL_LIMIT))
+	@$(call check_fill_run,$(check_fill),top,$(CHECK_TOP_FILLED_GDS),isabela_dsr,$(CHECK_FILL_LIMIT))
+	@status=0; \
+	{ $(call check_fill_judge,$(check_fill),lane,$(call check_fill_report,$(check_fill),lane,$(CHECK_LANE_FILLED_GDS),dsr_lane),dsr_lane,$(CHECK_FILL_LIMIT)); } || status=1; \
+	{ $(call check_fill_judge,$(check_fill),top,$(call check_fill_report,$(check_fill),top,$(CHECK_TOP_FILLED_GDS),isabela_dsr),isabela_dsr,$(CHECK_FILL_LIMIT)); } || status=1; \
+	test $$status -eq 0
+
+# a drawn TopMetal2 wire across the south-east lane, the report without two rules, the lane named as the top,
+# and a limit too short
+check_fill_bad = $(check_fill)/bad
+check_fill_cases = tests/cases/fill_flat
+check_fill_wire = $(check_fill_bad)/tm2_wire.gds
+check_fill_wire_report = $(call check_fill_report,$(check_fill_bad),tm2_wire,$(check_fill_wire),isabela_dsr)
+
+fill-flat-bad:
+	@mkdir -p $(check_fill_bad)
+	@$(call check_require,$(check_fill_runner) $(CHECK_LANE_FILLED_GDS) $(CHECK_TOP_FILLED_GDS) $(check_layer_map))
+	@$(CHECK_PYTHON) $(check_fill_cases)/tm2_wire.py --gds $(CHECK_TOP_FILLED_GDS) --map $(check_layer_map) \
+	  --out $(check_fill_wire) > $(check_fill_bad)/tm2_wire_gds.log 2>&1 || { cat $(check_fill_bad)/tm2_wire_gds.log >&2; exit 1; }
+	@cat $(check_fill_bad)/tm2_wire_gds.log
+	@$(call check_fill_run,$(check_fill_bad),tm2_wire,$(check_fill_wire),isabela_dsr,$(CHECK_FILL_LIMIT))
+	@test -s $(check_fill_wire_report) || { echo "$@: the runner wrote no report of tm2_wire" >&2; tail -n 5 $(check_fill_bad)/tm2_wire.log >&2; exit 1; }
+	@$(call check_edit,$(check_fill_cases)/missing_rules.sed,$(check_fill_wire_report),$(check_fill_bad)/missing_rules.lyrdb)
+	@missed=0; \
+	$(call check_expect,tm2_wire,^FAIL TM2Fil.c: [1-9][0-9]* markers,$(call check_fill_judge,$(check_fill_bad),tm2_wire,$(check_fill_wire_report),isabela_dsr,$(CHECK_FILL_LIMIT))); \
+	$(call check_expect,missing_rules,^FAIL isabela_dsr: the report lacks 2 of 14 rules,$(call check_fill_judge,$(check_fill_bad),tm2_wire,$(check_fill_bad)/missing_rules.lyrdb,isabela_dsr,$(CHECK_FILL_LIMIT))); \
+	$(call check_expect,wrong_top,^FAIL isabela_dsr: the runner crashed in,$(call check_fill_run,$(check_fill_bad),wrong_top,$(CHECK_LANE_FILLED_GDS),isabela_dsr,60); $(call check_fill_judge,$(check_fill_bad),wrong_top,$(call check_fill_report,$(check_fill_bad),wrong_top,$(CHECK_LANE_FILLED_GDS),isabela_dsr),isabela_dsr,60)); \
+	$(call check_expect,time_limit,^FAIL isabela_dsr: time-out,$(call check_fill_run,$(check_fill_bad),time_limit,$(check_fill_wire),isabela_dsr,5); $(call check_fill_judge,$(check_fill_bad),time_limit,$(call check_fill_report,$(check_fill_bad),time_limit,$(check_fill_wire),isabela_dsr),isabela_dsr,5)); \
+	test $$missed -eq 0
+
 # every check and every bad input, each in its own make
 own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift scan-shift-bad latency latency-bad \
   flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad \
-  antenna-strict antenna-strict-bad
+  antenna-strict antenna-strict-bad fill-flat fill-flat-bad
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)
