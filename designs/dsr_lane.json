@@ -53,7 +53,8 @@
       "+test=range",
       "+test=geometry",
       "+test=stacks",
-      "+test=credit"
+      "+test=credit",
+      "+test=two_closes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -365,8 +365,10 @@ Framing is checked in the top, which counts beat and row of the plane.
   are written, and begins and ends a plane that it has not seen only once its
   queue holds no word of the previous plane. The top then waits 8 cycles,
   counted from the cycle after the one in which its ``pix_close`` register is
-  set, and forwards the held beat with ``pix_first`` only once lane 0 gives credit for
-  row 0 of the new plane. Voxels of the closed plane's slabs that use rows it
+  set, and forwards the held beat with ``pix_first`` only once every lane gives
+  credit for row 0 of the new plane. A lane gives no credit while it still
+  writes the closed plane or waits to begin and end a plane that it has not
+  seen, so a lane never holds more than one close. Voxels of the closed plane's slabs that use rows it
   never received take whatever the bank held and are unspecified. Their
   number and order are not.
 * Beats after row 63 without a ``cam_first`` are dropped and counted.

@@ -15,7 +15,7 @@ BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 # one run a word, its plusargs joined by commas
 BENCH_RUNS ?= test=workload test=registers test=resets \
   test=resets,seed=7,verilator+rand+reset+2,verilator+seed+7 test=framing test=stalls \
-  test=stalls,seed=3 test=range test=geometry test=stacks test=credit
+  test=stalls,seed=3 test=range test=geometry test=stacks test=credit test=two_closes
 
 # sources from the design description when it exists, else the package, the units and the wrappers
 bench_json := $(firstword $(wildcard designs/isabela_dsr.json design.json))

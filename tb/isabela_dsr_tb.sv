@@ -1500,6 +1500,28 @@ module isabela_dsr_tb;
     check_status("cuts around lane 0's credit");
   endtask
 
+  // +test=two_closes
+  // A complete plane with no gap after row 63, then two planes cut at beat 1,
+  // with a slab of one voxel at row 2 so that lane 0's credit for the next
+  // plane returns within the close wait while lane 3 still writes row 63.
+  task automatic test_two_closes();
+    settings_t s;
+    start_up();
+    s = standard(8);
+    s.grid_size = 32'h0;
+    s.v_start = 32'h0002_0000;
+    start_stack(s);
+    send_plane();
+    send_plane(PLANE_ROWS, 0, 0, 1'b1);
+    send_plane(0, 1);
+    send_plane(0, 1);
+    send_planes(4);
+    camera_wait();
+    wait_drained("two closes after a complete plane");
+    check_counters("two closes after a complete plane");
+    check_status("two closes after a complete plane");
+  endtask
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
@@ -1518,6 +1540,7 @@ module isabela_dsr_tb;
       "geometry": test_geometry();
       "stacks": test_stacks();
       "credit": test_credit();
+      "two_closes": test_two_closes();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -99,6 +99,7 @@ module dsr_pixel_distribution
   logic        held_stack_last;
   hold_state_t hold_state;
   logic [2:0]  wait_count;
+  logic        close_held;
 
   // beat in the input register
   logic beat_arrived;
@@ -121,7 +122,10 @@ module dsr_pixel_distribution
   assign hold_begin = new_first && !cam_ready;
   assign first_now = new_first && cam_ready;
 
-  assign release_held = hold_state == HOLD_CREDIT && (!first_forward || credit[0]);
+  // After a close, the held cam_first waits for every lane's credit. A lane
+  // still writing the closed plane has room for one more close only, and a
+  // plane cut short after lane 0 alone is ready could bring it a second.
+  assign release_held = hold_state == HOLD_CREDIT && (!first_forward || (close_held ? &credit : credit[0]));
   assign forward_first = (first_now || release_held) && first_forward;
   assign forward_beat = new_beat && plane_open;
   assign forward_any = forward_first || forward_beat;
@@ -251,11 +255,13 @@ module dsr_pixel_distribution
       plane_overrun <= 1'b0;
       hold_state <= HOLD_NONE;
       wait_count <= 3'd0;
+      close_held <= 1'b0;
     end else begin
       plane_open <= plane_open_next;
       plane_overrun <= plane_overrun_next;
       hold_state <= hold_state_next;
       wait_count <= wait_count_next;
+      close_held <= close_plane || close_held && !release_held;
     end
   end
 
@@ -377,5 +383,8 @@ module dsr_pixel_distribution
 
   plane_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
     forward_first |-> credit[0]);
+
+  plane_after_close_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    forward_first && close_held |-> &credit);
 
 endmodule

@@ -286,4 +286,8 @@ module dsr_plane_writer
   close_without_beat: assert property (@(posedge clk) disable iff (!rst_n)
     pix_close |-> !pix_valid);
 
+  // one close of an unseen plane can wait, and none may come on top of it
+  one_close_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    pix_close |-> !empty_pending);
+
 endmodule
