@@ -39,7 +39,7 @@ top-hashes:
 # lane abstract and timing views, one session a corner
 $(TOP_VIEWS)/views.hash: top-hashes
 	@test -f $(LANE_VIEW_DB) || { echo "lane-views: no lane layout $(LANE_VIEW_DB)" >&2; exit 1; }
-	$(call stage_hash,$(LANE_VIEW_DB) constraints/dsr_lane/func.sdc /opt/signoff/sdc.tcl flow/$(TOP)/lane_views.tcl flow/$(TOP)/config.tcl flow/common/platform.tcl,$(ROUTER_VERSION))
+	$(call stage_hash,$(LANE_VIEW_DB) constraints/dsr_lane/func.sdc /opt/signoff/sdc.tcl flow/$(TOP)/lane_views.tcl flow/$(TOP)/config.tcl flow/common/platform.tcl flow/common/rc.tcl,$(ROUTER_VERSION))
 
 $(TOP_VIEWS)/dsr_lane_%.lib: $(TOP_VIEWS)/views.hash
 	$(call top_stage,views_$*,VIEW_CORNER=$* LANE_DB=$(LANE_VIEW_DB) $(ROUTER_RUN) flow/$(TOP)/lane_views.tcl)

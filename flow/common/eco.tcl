@@ -8,7 +8,7 @@ file mkdir $reports
 # one mode a session: shift times scan enable, which the functional constraints hold constant
 set ::clock_tree_built 1
 read_sdc $root/constraints/$design/$mode.sdc
-source $rc_script
+source $root/flow/common/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 # scripts that every stage of both levels reads
-common_flow := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl
+common_flow := flow/common/platform.tcl flow/common/open.tcl flow/common/liberty.tcl flow/common/timing.tcl flow/common/rc.tcl
 
 kit_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 kit_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -34,7 +34,7 @@ puts $copy [join $kept \n]
 close $copy
 read_sdc $view_sdc
 
-source $rc_script
+source $root/flow/common/rc.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
   set spef $block_view_dir/dsr_lane_$corner.spef
