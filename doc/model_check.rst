@@ -380,12 +380,15 @@ now in the testbench and passes.
      - already so in the lane; the specification now says that
        ``pix_close`` withdraws the credit (commit ``609f5af``)
    * - M-5
-     - resolved in the lane rather than in the top: a close of a plane the
-       lane has not seen waits as in M-2, and one such close can wait at a
-       time. A third close would have to reach the lane less than 17 cycles
-       after the first, while two 8-cycle waits and a forwarded beat lie
-       between them, so it cannot. This rests on that count and on the
-       testbench's two-close cases, not on a model run of the RTL's rule.
+     - fixed in the top (commit ``b75b4ac``). After a close the held
+       ``cam_first`` now waits for every lane's credit, which a lane gives
+       only with no close pending, as the rule ``CLOSE_WAITS_ALL_LANES`` of
+       the Murphi model. The earlier rule, lane 0's credit alone, lets lane 3
+       receive a second close (`Formal check of the one-close bound`_). The
+       bound is proved for lanes 0 to 2, and undecided for lane 3 within the
+       600 s limit, which stays open. Every RTL run asserts it
+       (``one_close_pending``), and testbench run ``two_closes`` is the
+       stream that broke it.
    * - M-6
      - specification: where the 8 cycles are counted from, and that they
        apply to the ``cam_first`` of a new stack after a short last plane
@@ -622,6 +625,152 @@ Tests
        words arrive after it and no FIFO overflows.
      - FIFO margin
 
+Formal check of the one-close bound
+-----------------------------------
+
+Property
+~~~~~~~~
+
+A close that reaches a lane with ``pix_first``, for a plane that the lane has
+not seen, sets ``empty_pending`` in the plane writer while the write queue
+still holds words or ``closing`` is set. The flag clears once the queue has
+drained, when the lane counts the plane as begun and ended. A second such
+close while the flag is set is merged with the first, and the lane then
+counts one plane fewer than the top. The property is checked in every state
+after reset:
+
+.. code-block:: systemverilog
+
+   !(u_plane_writer.pix_close && u_plane_writer.empty_pending)
+
+``pix_close`` here is the writer's input, the lane's input register
+``pix_close_q``. A close with ``pix_first`` that arrives while a first close
+still drains (``closing``) is allowed. It takes the one waiting place.
+
+Model
+~~~~~
+
+``model/formal/one_close.sby`` reads the RTL from ``rtl/`` and runs SBY with
+``multiclock on``, because the lane's flops sit behind clock gates. The clock
+has one edge every two solver steps. ``rst_n`` is low in the first step and
+free after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - in the model
+   * - ``dsr_pixel_distribution``
+     - RTL, as the top connects it to lane ``LANE``
+   * - lane input registers, ``dsr_plane_writer``
+     - RTL
+   * - ``clock_gate``
+     - RTL of ``rtl/ihp/``, with a behavioural model of the kit cell that
+       latches the enable while the clock is low (``cells.v``)
+   * - ``dsr_gather_scheduler``
+     - cut, so ``slab_tag`` and ``consumed_rows`` are free in every step
+   * - walker, tap aligner, interpolator, ``slab_bank``
+     - cut or black boxes, with free outputs
+   * - ``pix_ready`` of the other three lanes
+     - free in every step
+   * - camera port, ``start_pending``, ``STACK_PLANES``
+     - free in every step
+   * - ``scan_en``
+     - 0
+   * - assertions of the RTL
+     - left out, because the SystemVerilog front end reads no concurrent
+       assertions
+
+Every cut part is replaced by inputs that may take any value in any step, so
+the model has every behaviour of the design and more. A property that holds
+in the model therefore holds in the design. A counterexample of the model
+may need values that the real units never produce, so a failure is confirmed
+in the testbench before it is taken as a fault of the design. Lane 0's credit is free when another lane is checked,
+so the proofs for lanes 1 and 2 do not rest on rule 2 delaying it. The check
+covers the functional mode only.
+
+Two more tasks support the property. ``monitor`` proves that the close
+monitor (``lane_close_monitor.sv``, see ``verification.rst``), which reads
+only the lane's ports, holds the same state as the plane writer for any
+input sequence. ``reach`` shows that the waiting place is used: lane 1 receives a
+close with ``pix_first`` while its first close still drains.
+
+Results
+~~~~~~~
+
+SBY 0.68 with Yosys 0.69 and its built-in SystemVerilog front end, 4 tasks at
+a time. abc pdr finds an inductive invariant, so no depth applies to it. The
+times are the whole task, including the model build of about 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - engine
+     - result
+     - time
+   * - ``lane0``
+     - abc pdr
+     - proved
+     - 0.2 s of pdr
+   * - ``lane1``
+     - abc pdr
+     - proved
+     - 37 s of pdr
+   * - ``lane2``
+     - abc pdr
+     - proved
+     - 45 s of pdr
+   * - ``lane3``
+     - abc pdr
+     - undecided, ``DONE (TIMEOUT, rc=8)`` at the 600 s limit
+     - 600 s
+   * - ``monitor``
+     - smtbmc z3, k-induction of length 4
+     - proved
+     - 53 s
+   * - ``reach``
+     - smtbmc yices, cover to 120 steps
+     - both covers reached, in steps 89 and 91
+     - 85 s
+
+``make model-formal`` took 10 minutes, most of it in ``lane3``. With the wait
+after ``pix_close`` cut to 6 cycles (``model-formal-bad``), ``lane1`` fails
+with a counterexample of 121 steps in 66 s. A wait of 7 cycles still proves
+for lane 1.
+
+Lane 3
+~~~~~~
+
+With the earlier rule, in which the held ``cam_first`` waited for lane 0's
+credit alone, the property did not hold in lane 3. Lane 3's last segment of a
+plane ends at the plane's last beat, so a close with ``pix_first`` can reach
+it with up to 16 words of row 63 queued. When the slab of the cut plane
+starts at once and gathers above row 0, lane 0's credit is back by the end of
+the wait, the held beat begins the next plane, and a second close with
+``pix_first`` follows 11 cycles after the first. Lane 3 still held the first
+close and merged the two. The lines below come from a testbench run of that
+stream (a complete plane with no gap after row 63, two planes cut at beat 1,
+and a slab of one voxel at row 2) that printed the close monitor's state of
+lane 3:
+
+.. code-block:: text
+
+   TRACE cycle 9037 lane3 receives its last beat of the plane
+   TRACE cycle 9039 lane3 close 1 first 1 words 16 closing 0 waiting 0
+   TRACE cycle 9050 lane3 close 1 first 1 words 5 closing 0 waiting 1
+   TRACE cycle 9055 lane3 empty plane taken
+   cycle 9374: slab 3 word 0 lane 3 at cycle 9374: vox_data 0x6133, expected 0x6296
+
+The last line is the first voxel error. The earlier cycle count assumed that
+the first close drains a segment of its own plane, which holds for lanes 1
+and 2 only. The stream is now testbench run ``two_closes``, which fails on
+the earlier RTL with ``one_close_pending`` in lane 3's plane writer and passes
+with the fix. The shortest counterexample of the formal model contained a
+whole plane, at least 4,096 beats, which no engine reached. With the fix,
+abc pdr still finds no invariant for lane 3 within 600 s, so the proof of
+lane 3 is open.
+
 Running
 -------
 
@@ -631,3 +780,12 @@ passes its 5-minute limit. It installs the Debian package ``rumur`` where the
 command is missing. ``make model-counterexamples`` reruns the counterexamples
 above. The constants at the head of each model select the rule variants and
 sizes, and the make file derives the other runs from them.
+
+``make model-formal`` (``mk/formal.mk``) runs the formal check under
+``build/model/formal/``, prints each task's result lines and fails unless
+every task ends in PASS. A time-out or an unknown result is a failure.
+``FORMAL_LANES`` selects the lanes. ``make model`` runs it and
+``make model-formal-bench`` (``verification.rst``) before the Murphi models.
+``make model-formal-bad`` applies ``tests/cases/one_close/close_wait_6.sed``
+to a copy of the pixel distribution and passes only when ``lane1`` fails with
+a counterexample. ``make model-formal`` fails while ``lane3`` is undecided.

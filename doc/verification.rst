@@ -75,6 +75,34 @@ Checks in every run
        held for 50,000 cycles fails it
      -
 
+Close monitor
+-------------
+
+``model/formal/lane_close_monitor.sv`` holds the assertion of finding M-5
+(``model_check.rst``) for simulation. Its module ``lane_close_monitor`` is
+bound to every instance of ``dsr_lane`` and reads only the lane's ``clk``,
+``rst_n``, ``pix_valid``, ``pix_first`` and ``pix_close``, which the RTL and
+the lane's netlists have alike. The monitor copies the lane's input register
+and follows the plane writer's rules for the write queue count, the receive
+position, the open plane, ``closing`` and ``empty_pending``. The formal task
+``monitor`` proves that all of this state equals the writer's for any
+sequence on these ports.
+
+The assertion ``one_close_pending`` fails a run when ``pix_close`` leaves the
+monitor's input register while ``empty_pending`` is set, since the writer
+would merge that close with the waiting one. The monitor checks only once
+the lane's reset has been low, so that no start state before the first reset
+is judged.
+
+The plane writer holds the same property as an assertion of its own
+(``one_close_pending`` in ``dsr_plane_writer.sv``), so every RTL run checks
+it. The monitor is not one of the testbench files of ``design.json``, because
+the sign-off command's design check refuses a bench that reaches inside the
+design (item ``bench/inside``), and a bind into ``dsr_lane`` counts as such.
+``make model-formal-bench`` runs every run below with the monitor, in
+Verilator and in the simulator. The sign-off runs on the netlists do not
+include it.
+
 Runs
 ----
 
@@ -212,6 +240,14 @@ row.
        ``pix_close``.
      - Framing, Row credit
      - R-1, M-4, M-6
+   * - ``+test=two_closes``
+     - A complete plane with no gap after row 63, then two planes cut at
+       beat 1, on a slab of one voxel at row 2. Lane 0's credit for the next
+       plane returns within the close wait while lane 3 still writes row 63,
+       so the held ``cam_first`` must wait for every lane's credit, and no
+       lane may receive a close while one waits.
+     - Framing
+     - M-5
 
 Open points of the specification
 --------------------------------
@@ -301,7 +337,8 @@ rules of the specification.
 Open misses
 -----------
 
-No run fails on the current design.
+No run above fails on the current design. Run ``two_closes`` failed on the
+RTL before commit ``b75b4ac`` (``model_check.rst``, M-5).
 
 Running
 -------
@@ -311,3 +348,8 @@ runs every run, and ``make bench-sim`` runs them in the simulator. Both print
 one line a run and end with the number of runs passed and failed. A run
 passes when it exits with 0, its last ``BENCH`` line is ``BENCH PASS`` and it
 printed no ``BENCH FAIL``. The commands of the simulator are in ``tools/``.
+
+``make model-formal-bench-bad`` applies ``tests/cases/one_close/extra_close.sed``
+to a copy of the testbench, which forces ``pix_close`` of lane 1 high for one
+cycle while its close waits. It passes only when the framing run with the
+close monitor stops on ``one_close_pending``.

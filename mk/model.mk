@@ -15,7 +15,7 @@ model_runs := lane_protocol scheduler_pipeline scheduler_direct scheduler_stream
 .PHONY: model model-tools model-counterexamples
 .PHONY: $(addprefix model-run-,$(model_runs))
 
-model: $(addprefix model-run-,$(model_runs))
+model: model-formal model-formal-bench $(addprefix model-run-,$(model_runs))
 
 model-tools:
 	command -v $(RUMUR) >/dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
