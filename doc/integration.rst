@@ -1,0 +1,722 @@
+Isabela-DSR integration
+=======================
+
+The block ``isabela_dsr`` is delivered to the chip as a hard macro of
+3,021.12 x 2,324.70 um in IHP SG13G2. It holds four placements of the lane
+partition ``dsr_lane``, four voxel FIFOs and the top's own logic, runs on one
+supply pair (``VDD`` and ``VSS`` at 1.2 V) and is timed at 104 MHz on ``clk``
+and 25 MHz on ``reg_clk``. The function is given in ``specification.rst``, the
+ports and registers in ``interface.rst`` and the floorplans with their
+derivation in ``floorplan.rst``.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``. They
+are made from the layouts that sign-off judged, the files named in
+``signoff/dsr_lane.toml`` and ``signoff/isabela_dsr.toml``. Each file is
+listed in ``build/handoff/MANIFEST.csv`` with the target that made it, the
+commit, its SHA-256 and its size, and files of an earlier hand-off that no
+stage makes any more are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff/``
+     - content
+   * - ``isabela_dsr/isabela_dsr.gds``
+     - layout of the top with the four lanes and all macros merged, exactly
+       as sign-off read it
+   * - ``isabela_dsr/isabela_dsr.lef``
+     - abstract: outline, signal pins with their antenna areas, supply pins
+       on TopMetal2, and an obstruction of Metal1 to TopMetal2 over the whole
+       outline
+   * - ``isabela_dsr/isabela_dsr.v``, ``isabela_dsr_pg.v``
+     - routed netlist, and the same with supply pins for LVS, with the lanes
+       as instances of ``dsr_lane``
+   * - ``isabela_dsr/isabela_dsr_{slow,typ,fast}.lib``
+     - timing model of the top, one for each corner
+   * - ``isabela_dsr/isabela_dsr_{slow,typ,fast}.spef``
+     - parasitics of the top, one for each corner
+   * - ``isabela_dsr/isabela_dsr_{func,shift}_{slow,typ,fast}.sdc``
+     - constraints for each mode and corner, port budgets as plain numbers
+   * - ``dsr_lane/dsr_lane.*``
+     - the same set for the lane, needed to time or compare the top's
+       netlist down to the lanes' cells
+   * - ``sky130_reference/isabela_dsr.v``
+     - flat sky130 reference netlist
+   * - ``sky130_reference/synth_results.txt``, ``synth_cells.txt``,
+       ``synth_paths.txt``
+     - its synthesis report: totals, cells by type and the latest paths
+   * - ``memory_map.rst``
+     - the map table of the memories and clock cells of both kits, a copy of
+       ``doc/memory_map.rst``
+   * - ``MANIFEST.csv``
+     - file, target, commit, SHA-256 and bytes of each view
+
+The corners are slow_1p08V_125C (``slow``), typ_1p20V_25C (``typ``) and
+fast_1p32V_m40C (``fast``). The parasitics come from one nominal extraction
+of the routed DEF with OpenROAD's extractor, with all capacitances scaled by
+1.12 at the slow corner, 1.00 at the typical and 0.88 at the fast one, as in
+sign-off. The timing models are written from each level's ``func.sdc`` less
+its ``set_driving_cell`` line, which would otherwise count the port driver
+into every arc.
+
+Before it writes the manifest, ``make handoff`` checks each level against its
+sign-off report. The report must say PASS, the GDS and DEF must be the files
+that sign-off read, and the wire capacitance of each SPEF must lie within
+0.1% of sign-off's at that corner. All views are then read back in fresh
+sessions of the router and of OpenSTA, and the top's timing model must agree
+with flat timing of both levels at the top's ports within 20 ps.
+``make handoff-bad`` shows each of these checks failing on views with faults
+from ``tests/cases/handoff_readback/``.
+
+Placement and outline
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - aspect ratio
+     - placed
+   * - ``isabela_dsr``
+     - 3,021.12 x 2,324.70
+     - 1.2996:1
+     - once on the chip
+   * - ``dsr_lane``
+     - 1,477.92 x 986.58
+     - 1.498:1
+     - four times inside the top
+
+The views describe the block in orientation R0 with its origin at the lower
+left corner of the die. The camera ports lie on the west edge, the voxel
+stream on the east edge and the register port on the south edge. The north
+edge has no pin. The camera budget of 3.8 ns assumes the camera receiver next
+to the west edge, while the 4.8 ns of the voxel stream allow the frame writer
+to stand across the die. The signal pins lie on the 0.42 um track grid on the
+west and east edges and on the 0.48 um grid on the south edge, counted from
+the block's origin, so the origin must be placed on the chip's track grid for
+the pins to stay on track.
+
+The abstract obstructs all layers from Metal1 to TopMetal2 over the whole
+outline, because the top routes over the lanes on TopMetal2 and carries its
+supply stripes there. The chip places no cell and routes no wire over the
+block, and reaches the pins from outside the outline.
+
+Inside the top the lanes stand two above and two below a central spine, each
+with its pin edge towards the spine. The positions below are those of the
+routed DEF of run T4 and of the build at commit 28b6849, which agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - lower left (um)
+     - orientation
+   * - ``u_lane0``
+     - north west
+     - 20.16, 1,315.44
+     - R0
+   * - ``u_lane1``
+     - south west
+     - 20.16, 22.68
+     - MX
+   * - ``u_lane2``
+     - north east
+     - 1,523.04, 1,315.44
+     - R0
+   * - ``u_lane3``
+     - south east
+     - 1,523.04, 22.68
+     - MX
+   * - ``u_voxel_alignment.u_fifo0.u_sram``
+     - west stack, upper
+     - 864.96, 1,174.69
+     - R0
+   * - ``u_voxel_alignment.u_fifo1.u_sram``
+     - west stack, lower
+     - 864.96, 1,013.04
+     - MX
+   * - ``u_voxel_alignment.u_fifo2.u_sram``
+     - east stack, upper
+     - 2,367.84, 1,174.69
+     - R0
+   * - ``u_voxel_alignment.u_fifo3.u_sram``
+     - east stack, lower
+     - 2,367.84, 1,013.04
+     - MX
+
+The lanes stand 20.16 um from the west and east edges and 22.68 um from the
+north and south edges, with a channel of 24.96 um between the two lanes of a
+row. The spine is 306.18 um high (y 1,009.26 to 1,315.44) and holds the top's
+logic and the two FIFO stacks. Rows are cut 3 um around every lane and FIFO,
+and placement blockages extend the keep-out to 8 um along each FIFO's pin edge
+and to 6 um along each lane's pin window. The lanes use Metal2 to Metal5 for
+signals and TopMetal1 for their supply only, so the top crosses them on
+TopMetal2 alone.
+
+Pins
+----
+
+The block has 235 signal pins and two supply pins. Each signal pin is
+1.0 x 0.2 um and touches the die edge, and neighbouring pins alternate between
+the two layers of their edge. Pins are listed in order along the edge, each
+bus from bit 0. Positions are pin centres in the routed DEF of the build at
+commit 28b6849, whose signal pins equal those of run T4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - count
+     - span (um)
+     - step (um)
+     - layers
+   * - west, south to north
+     - ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en``, ``test_mode``
+     - 22
+     - y 1,014.72 to 1,083.60
+     - 3.28
+     - Metal3, Metal5
+   * - west
+     - ``rst_n``, ``clk``
+     - 2
+     - y 1,086.96 and 1,090.32
+     - 3.28
+     - Metal3, Metal5
+   * - west
+     - ``cam_valid``, ``cam_ready``, ``cam_first``, ``cam_data[63:0]``
+     - 67
+     - y 1,093.68 to 1,309.98
+     - 3.28
+     - Metal3, Metal5
+   * - east, south to north
+     - ``vox_valid``, ``vox_ready``, ``vox_last``, ``vox_data[63:0]``
+     - 67
+     - y 1,015.56 to 1,309.14
+     - 4.45
+     - Metal3, Metal5
+   * - south, west to east
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[7:0]``
+     - 12
+     - x 1,478.40 to 1,488.00
+     - 0.48 or 0.96
+     - Metal2, Metal4
+   * - south
+     - ``reg_wdata[31:0]``
+     - 32
+     - x 1,488.48 to 1,514.88
+     - 0.48 or 0.96
+     - Metal2, Metal4
+   * - south
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - 33
+     - x 1,515.84 to 1,542.72
+     - 0.48 or 0.96
+     - Metal2, Metal4
+
+The steps are averages, since each pin is snapped to its track. The south pins
+span the channel between the two south lanes and 20 um to each side of it,
+and their wires reach the spine up that channel. ``reg_wdata[31:24]`` reach no
+gate inside the block, because no register has a writable field above bit 23.
+
+Supplies
+--------
+
+The block has one supply pair. The memories' ``VDD!`` and ``VDDARRAY!`` join
+``VDD`` and their ``VSS!`` joins ``VSS``, so the block needs no separate array
+supply. The top's supply pins are its TopMetal2 stripes, which run across the
+whole die from the west edge to the east edge. The chip's grid must join
+every stripe at its ends on both edges, since TopMetal2 is the kit's top metal
+and the abstract obstructs everything over the block. Centres are from the
+routed DEF of the build at commit 28b6849. They lie symmetric about the die's
+horizontal centre line, which the lanes' TopMetal2 fill relies on, so the chip
+must not move them. The hand-off LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - centres (um)
+   * - ``VSS``
+     - TopMetal2
+     - 30 horizontal stripes from x 0 to 3,021.12
+     - 5.0
+     - 75.6
+     - y 47.25 + 75.6 k, k = 0 to 29
+   * - ``VDD``
+     - TopMetal2
+     - 30 horizontal stripes from x 0 to 3,021.12
+     - 5.0
+     - 75.6
+     - y 85.05 + 75.6 k, k = 0 to 29
+
+``VSS`` and ``VDD`` alternate every 37.8 um and lie symmetric about the die's
+horizontal centre line, so all four lanes meet them at the same heights,
+mirrored or not. Below them the top has Metal1 rails, TopMetal1 pairs over the
+spine and the channels, and Metal5 stripes over the FIFOs. Each lane
+brings its own grid with TopMetal1 stripes of 2.2 um at 75.6 um for each net,
+which the top stripes join with two TopVia2 cuts at each crossing.
+
+The stripes are 5.0 um wide because the kit's rule TM2.bR asks 5 um between
+TopMetal2 lines that run side by side for over 50 um where one of them is
+wider than 5 um. A wider line of the chip, such as a ring, must therefore keep
+5 um from every TopMetal2 line beside it.
+
+The specification allows a static drop of 3% of 1.2 V (36 mV) on each rail in
+the block, 1.5% (18 mV) to each level, measured from that level's supply pins.
+The measured drops in the first table under Figures are far below these
+shares, and the two levels' worst figures together come to at most 0.12%
+(1.41 mV) on either rail. Sign-off takes each level's supply pins as ideal
+sources, so the drop of the chip's grid, package and bumps up to the stripes
+comes on top of these figures. The estimate in ``floorplan.rst``, which feeds
+each stripe at the two die edges alone, gives under 9 mV on each rail for the
+top and at most 3.6 mA at a stripe's end.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - mode
+     - frequency
+     - period (ns)
+     - uncertainty, setup and hold (ns)
+     - clocks
+   * - ``clk``
+     - west
+     - ``func``
+     - 104 MHz
+     - 9.615
+     - 0.2885, 0.05
+     - camera, lanes, FIFOs, voxel stream and registers
+   * - ``reg_clk``
+     - south
+     - ``func``
+     - 25 MHz
+     - 40.0
+     - 1.2, 0.05
+     - register port front end
+   * - ``clk``
+     - west
+     - ``shift``
+     - 20 MHz
+     - 50.0
+     - 1.5, 0.05
+     - every flop, the register port's through the clock mux
+
+Both levels carry their own routed clock trees, so the chip delivers each
+clock to one pin. Insertion delay and skew at the ports are listed under
+Figures. The port budgets count from the mean clock arrival at the block's
+registers, and the hand-off SDC and timing models include that arrival at each
+corner, so the chip's timing needs no clock latency of its own for the block.
+To meet the budgets as they stand, the chip's registers at the camera and
+voxel ports should be clocked at about the block's mean arrival.
+
+``reg_clk`` and ``clk`` are asynchronous. Each crossing between them is
+synchronized inside the block or held stable by the four-phase handshake, so
+the chip needs no phase relation between them. In ``shift`` the scan clock is
+applied on ``clk``, and ``test_mode`` switches the register port's clock mux
+to ``clk``. ``reg_clk`` then clocks nothing and is constrained like the other
+tester inputs.
+
+Resets
+------
+
+``rst_n`` (west edge) resets the core and ``reg_rst_n`` (south edge) the
+register port's front end. Both are active low, asserted asynchronously and
+released through a reset synchronizer in their own domain, two edges of that
+domain's clock after the pin rises. Each must be held low for at least 160 ns,
+four cycles of ``reg_clk`` and 16 of ``clk``. The two may be asserted and
+released in any order and may overlap in any way. The outcome of each reset in
+each phase of a register access is given in ``interface.rst``.
+
+Inside the block each reset pin reaches only its synchronizer, on a path held
+to 9.6 ns without a hold check, so the chip may drive the resets from any
+source without a timing relation to the clocks. In ``shift``, ``test_mode``
+bypasses both synchronizers. The resets then act on the flops directly and are
+timed as tester inputs within the 20 ns budget.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` are static inputs on the west edge. ``scan_en``
+is also the test enable of the clock gates, so the gated branches run during
+shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocking
+   * - functional (``func``)
+     - 0
+     - 0
+     - ``clk`` and ``reg_clk``, both reset synchronizers in use
+   * - shift (``shift``)
+     - 1
+     - 1
+     - the scan clock on ``clk`` for every flop, reset synchronizers
+       bypassed
+   * - capture
+     - 1
+     - 0
+     - both register domains on ``clk``, timed in ``shift.sdc``
+
+All flops of both levels are scan flops, and the SRAMs are not scanned. The
+block has ten chains, each of at most 2,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops
+   * - 2l and 2l+1, for lane l from 0 to 3
+     - ``scan_in[2l+1:2l]`` to ``scan_out[2l+1:2l]``
+     - lane l, chain 2l in its west half and 2l+1 in its east half
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - the top's flops in the west half of the die
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - the top's flops in the east half of the die
+
+The chains are stitched by location after the first placement. A lane's flops
+are split at its median x and ordered in strips two rows high from the pin
+edge upwards, and the top's flops in strips of 37.8 um. Between the ports and
+a lane's pins a chain passes through port and repair buffers only. A
+synchronizer's first stage never ends a chain. All flops shift on ``clk``,
+so no chain needs a lockup latch. The order of the flops is that of the routed
+netlists, which hold each chain as connections to the flops' ``SCD`` pins. The
+hand-off holds no separate scan description. Flop counts and chain lengths are
+listed under Figures.
+
+Port budgets
+------------
+
+A budget is the time spent outside the block, counted from the mean clock
+arrival at the block's registers. The minimum delays are 0 in both modes, and
+each input is taken as driven by ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input and output delay, max (ns)
+     - load (fF)
+   * - ``cam_valid``, ``cam_first``, ``cam_data[63:0]``, ``cam_ready``
+     - ``func``
+     - ``clk``
+     - 3.8
+     - 10
+   * - ``vox_ready``, ``vox_valid``, ``vox_last``, ``vox_data[63:0]``
+     - ``func``
+     - ``clk``
+     - 4.8
+     - 50
+   * - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``func``
+     - ``reg_clk``
+     - 18.0
+     - 20
+   * - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``func``
+     - ``clk``
+     - 4.81
+     - 20
+   * - ``rst_n``, ``reg_rst_n``
+     - ``func``
+     -
+     - 9.6 to their synchronizers, no hold
+     -
+   * - every port but ``clk``
+     - ``shift``
+     - ``clk``
+     - 20.0
+     - 20
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In
+``shift``, ``scan_en`` is left free, so capture cycles are timed on the scan
+clock as well as the shift paths.
+
+The project's constraints, ``constraints/isabela_dsr/func.sdc`` and
+``shift.sdc``, compute each budget against the mean arrival of the built
+tree, with the sign-off command's SDC procedures. They therefore need the
+routed design and are not meant for the chip's own timing. The hand-off SDC,
+``build/handoff/isabela_dsr/isabela_dsr_<mode>_<corner>.sdc``, holds the same
+budgets as plain numbers with the insertion delay of that corner added (late
+for maximum delays, early for minimum delays) and reads without any file of
+the project. The lane's hand-off SDC holds the lane's own budgets (6.0 ns for
+its data ports, 4.5 ns for ``rst_n``, ``scan_en`` and the scan ports, 25.0 ns
+in ``shift``), which matter only for timing the lane alone and are derived in
+``floorplan.rst``.
+
+Memory BIST
+-----------
+
+The block holds 20 two-port SRAMs, the 16 slab banks of the lanes
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and the four FIFOs of the top
+(``RM_IHPSG13_2P_256x16_c2_bm_bist``). Their ``A_BIST_*`` and ``B_BIST_*``
+inputs are tied to 0 by tie cells, so ``*_BIST_EN`` is 0 and the built-in test
+is never selected. No BIST pin reaches a port of the block. The BIST is left
+unused because the sky130 part has no memory BIST and its test program stays.
+The other ties of the macros are given in ``memory_map.rst``.
+
+Antenna protection
+------------------
+
+The ports of the block have no diode. The hand-off LEF gives the gate area
+behind each connected input and the diffusion area of each output (see
+Figures), so that the router of the chip can protect the nets it draws to
+them. ``reg_wdata[31:24]`` connect to no gate.
+
+Inside the top, each lane input and each gate that a lane output drives has
+a diode of its own (``sg13g2_antennanp``) placed at the pin. The lanes'
+abstracts state no antenna area that the router can trust, so without these
+diodes a net across a lane's edge could break the rule in the merged layout
+while the router's check passes. The router repairs any other net with
+diodes, with 10% margin on the ratio. Sign-off's antenna check passes on both
+levels, and the strict antenna check of ``checks.rst`` runs on the GDS of both
+levels, where the top's holds the four lanes as drawn.
+
+Fill and density
+----------------
+
+Both levels are filled after routing (``floorplan.rst``, Fill), on the kit's
+filler datatype in each level's own top cell: Metal1 to Metal5, TopMetal1 and
+TopMetal2, and no device fill, since both levels meet the Activ and GatPoly
+rules without it. The hand-off GDS is the filled layout that sign-off read
+with the kit's density rules on. Each lane carries TopMetal2 fill between
+11 um bands that hold the top's stripes, so no chip wire may cross the block
+on TopMetal2 other than the block's own stripes, which the abstract states by
+obstructing the whole outline. The chip fills around the block and keeps its
+fill outside the outline.
+
+sky130 reference
+----------------
+
+The reference netlist is the same RTL built with the sky130 wrappers. It is
+synthesized flat at the typical corner (sky130_fd_sc_hd, tt_025C_1v80), with
+the SRAMs ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
+``sky130_sram_1kbyte_1rw1r_32x256_8`` as black boxes known by their Liberty
+and LEF views. Its slack in ``synth_results.txt`` is reckoned with ideal
+clocks and fan-out wires before any repair. The reference is not timed and
+serves the cycle match only.
+
+``make cycle-match`` runs one workload harness on the sky130 reference, on the
+synthesized and routed IHP netlists of both levels and on the RTL, and
+compares each record of transferred words with the reference's, line by line.
+The workload is the specification's sustained camera stream on the standard
+grid, followed by planes with ``vox_ready`` stalls that hold the camera, and
+ends with reads of ``VOXEL_WORD_COUNT``, ``PLANE_COUNT`` and ``STATUS``. The
+runs are zero-delay, and the routed netlists carry no parasitics or SDF. The
+match does not cover register accesses while words stream, a reset after the
+first, early ``cam_first`` or timing. The harness and the last results are in
+``checks.rst``.
+
+Not checked
+-----------
+
+* Package and bump resistance, and the drop of the chip's grid up to the
+  block's stripes, since each level's drop is measured from its own supply
+  pins as ideal sources.
+* Metal density of the chip around the block. The block's own density is
+  checked by sign-off on each level alone.
+* Crosstalk. The flat timing check covers the slow and fast corners only, with
+  one extraction of each level scaled for each corner.
+* Capture cycles, the SRAMs and the clock gates' function outside shift are
+  not simulated. The scan check only shifts the chains.
+* The one-close bound of the lanes (``model_check.rst``, M-5) is proved
+  formally for lanes 0 to 2 only; for lane 3 the proof ends undecided, and the
+  bound rests there on the RTL assertion ``one_close_pending`` and the
+  testbench.
+* The sky130 reference is not timed.
+* The cell counts lie well below the plan's estimates of 17,000 a lane and
+  13,000 at the top, because the control needs fewer flops than planned
+  (``runs/README.rst``).
+
+Rebuilding
+----------
+
+The tools and their versions are listed in ``tools/README.rst``. The views
+must be rebuilt after any change to either level's layout, because
+``make handoff`` refuses a GDS or DEF that differs from what sign-off read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make signoff``
+     - both levels from the RTL, sign-off of the lane and then the top into
+       ``build/signoff/<level>/report.json``, and the own checks
+   * - ``make sky130-reference``
+     - the sky130 reference and its synthesis report in
+       ``build/sky130_reference/``
+   * - ``make handoff``
+     - the views of the table above in ``build/handoff/``, checked and
+       listed in ``MANIFEST.csv``
+   * - ``make handoff-bad``
+     - the hand-off checks on views with faults, each of which must fail
+   * - ``make cycle-match``
+     - the cycle match against the sky130 reference
+
+``make handoff`` makes the sky130 reference itself when it is missing or
+older than the RTL. ``HANDOFF_DIR`` sets the output folder
+(``build/handoff``) and ``HANDOFF_THREADS`` the threads of each session (4).
+The figures below are then taken from the new sign-off reports and views.
+
+Figures
+-------
+
+The first table is from the sign-off runs. Lane figures come from run L4
+(commit ``d50ff7b``, ``build/signoff/dsr_lane/report.json``) and top figures
+from run T4 (commit ``e217296``, ``build/signoff/isabela_dsr/report.json``).
+The hand-off views are made from these two layouts. Corners are given as
+slow, typical and fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - report figure or check
+     - lane (L4)
+     - top (T4)
+   * - die (um)
+     - ``die_width_um``, ``die_height_um``
+     - 1,477.92 x 986.58
+     - 3,021.12 x 2,324.70
+   * - static drop on ``VDD``
+     - check ``ir``, ``drop/VDD``
+     - 0.051% (0.61 mV)
+     - 0.067% (0.80 mV)
+   * - static drop on ``VSS``
+     - check ``ir``, ``drop/VSS``
+     - 0.034% (0.41 mV)
+     - 0.075% (0.90 mV)
+   * - worst static drop, share 1.5%
+     - ``ir_drop_pct``
+     - 0.051%
+     - 0.075%
+   * - ``clk`` insertion delay in ``func`` (ns)
+     - ``clock_arrival_clk_func_*``
+     - 1.401, 0.855, 0.545
+     - 2.500, 1.535, 0.984
+   * - ``clk`` insertion delay in ``shift`` (ns)
+     - ``clock_arrival_clk_shift_*``
+     - 1.401, 0.855, 0.545
+     - 2.498, 1.534, 0.984
+   * - ``reg_clk`` insertion delay in ``func`` (ns)
+     - ``clock_arrival_reg_clk_func_*``
+     -
+     - 0.853, 0.527, 0.338
+   * - skew of the tree (ns)
+     - ``clock_skew_ns``
+     - 0.129
+     - 0.317
+   * - worst port skew (ns)
+     - ``port_skew_ns``
+     - 0.071 (slow)
+     - 0.234 (``shift``, slow)
+   * - port skew in ``func`` at the slow corner (ns)
+     - check ``clocks``, ``port_skew/func/slow_1p08V_125C``
+     - ``clk`` 0.071
+     - ``clk`` 0.085, ``reg_clk`` 0.027
+   * - setup slack, ``func``, slow (ns)
+     - ``setup_slack_func_slow_1p08V_125C_ns``
+     - +1.168
+     - +1.099
+   * - worst hold slack (ns)
+     - ``hold_slack_ns``
+     - +0.077 (``func``, fast)
+     - +0.098 (``shift``, fast)
+   * - power on the workload, ``func``, typical (mW)
+     - ``power_mw``
+     - 15.63
+     - 71.21, with 65.50 in the lanes and FIFOs
+   * - nets breaking an antenna rule
+     - check ``antenna``
+     - 0
+     - 0
+
+Port skew is the largest difference between a port register's clock arrival
+and the mean arrival. In ``shift`` all flops of the top count as port
+registers.
+
+The second table is from later builds and other runs, each named in the
+table. The build at commit ``28b6849`` ran sign-off's slack and electrical
+checks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - source
+     - lane
+     - top
+   * - setup slack, ``func``, slow (ns)
+     - build at commit ``28b6849``, ``setup_slack_func_slow_1p08V_125C_ns``
+     - +0.924
+     - +0.969
+   * - worst hold slack (ns)
+     - build at commit ``28b6849``, ``hold_slack_ns``
+     - +0.081 (fast)
+     - +0.075 (``shift``, fast)
+   * - worst data transition, slow, bound 0.9 ns (ns)
+     - build at commit ``28b6849``, check ``electrical``
+     - 0.729
+     - 0.800
+   * - flops in each chain
+     - build at commit ``28b6849``, ``scan_chains.txt`` of each level
+     - 796 and 796 (chains 2l and 2l+1)
+     - 666 and 667 (chains 8 and 9)
+   * - wire length of each chain (mm)
+     - build at commit ``28b6849``, ``scan_chains.txt`` of each level
+     - 22.46 and 16.13
+     - 17.03 and 18.48
+   * - diodes at the lanes' pins
+     - build at commit ``28b6849``, routed DEF of the top
+     -
+     - 540
+   * - insertion delay in the hand-off SDC, ``func``, slow, late and
+       early (ns)
+     - hand-off at commit ``28b6849``,
+       ``isabela_dsr/isabela_dsr_func_slow.sdc``
+     -
+     - ``clk`` 2.619 and 2.370, ``reg_clk`` 0.902 and 0.802
+   * - gate area behind an input pin (um2)
+     - hand-off at commit ``28b6849``, ``isabela_dsr/isabela_dsr.lef``
+     -
+     - 0.109 to 0.967, the most on ``clk``
+   * - diffusion area of an output pin (um2)
+     - hand-off at commit ``28b6849``, ``isabela_dsr/isabela_dsr.lef``
+     -
+     - 0.709 to 2.827
+   * - sky130 reference
+     - hand-off at commit ``28b6849``,
+       ``sky130_reference/synth_results.txt``
+     -
+     - 32,986 cells, 7,704 registers, 10,231,760 um2, worst slack -3.252 ns
+       before repair
+   * - cycle match
+     - run OC1 in ``checks.rst``
+     -
+     - 16,576 words equal in all four records, the last at cycle 38,012
