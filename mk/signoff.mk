@@ -1,11 +1,14 @@
 # whole sign-off of both levels from their sources, then the project's own checks
 SIGNOFF_THREADS ?= 8
 
+# --record writes the runs' figures to runs/signoff.csv
+SIGNOFF_OPTIONS ?=
+
 # only SIGNOFF PASS passes; OPEN and FAIL stop make with the verdict shown
 define signoff_whole
 	@mkdir -p build/signoff
 	@echo "signoff $(1)"
-	@TMPDIR=/tmp signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) > $(2).log 2>&1; \
+	@TMPDIR=/tmp signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(2) > $(2).log 2>&1; \
 	  grep -E '^(FAIL|ERROR) ' $(2).log; \
 	  verdict=$$(grep -E '^SIGNOFF ' $(2).log | tail -n 1); \
 	  echo "$$verdict"; \
