@@ -981,8 +981,11 @@ and does not hold the top's wires to the lane's fill, so the own check
 Densities
 ~~~~~~~~~
 
-Global densities are those of the kit's density deck. The worst window is the
-lowest 800 x 800 um window after fill.
+Global densities before fill are those of the kit's density deck on the GDS
+of runs L4 and T4, and after fill those of sign-off in runs L5 and T5. The
+worst window is the lowest 800 x 800 um window after fill, from the kit's
+deck on the filled layouts of the same scripts before the last re-layout of
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -1005,7 +1008,7 @@ lowest 800 x 800 um window after fill.
      - 35 to 55, 25 to 65
    * - GatPoly
      - 19.1
-     - 19.1
+     - 19.0
      -
      - 19.5
      - 19.5
@@ -1016,23 +1019,23 @@ lowest 800 x 800 um window after fill.
      - 38.0
      - 38.3
      - 31.2
-     - 39.4
+     - 39.3
      - 37.8
      - 35 to 60, 25 to 75
    * - Metal2
      - 32.4
-     - 36.2
+     - 36.1
      - 33.4
      - 28.6
-     - 38.2
+     - 38.1
      - 33.8
      - 35 to 60, 25 to 75
    * - Metal3
      - 36.7
-     - 40.8
+     - 40.7
      - 37.7
      - 32.6
-     - 41.0
+     - 40.6
      - 36.9
      - 35 to 60, 25 to 75
    * - Metal4
@@ -1045,10 +1048,10 @@ lowest 800 x 800 um window after fill.
      - 35 to 60, 25 to 75
    * - Metal5
      - 9.8
-     - 45.8
+     - 45.6
      - 42.8
      - 9.4
-     - 43.1
+     - 43.2
      - 36.7
      - 35 to 60, 25 to 75
    * - TopMetal1
@@ -1056,7 +1059,7 @@ lowest 800 x 800 um window after fill.
      - 45.1
      -
      - 6.0
-     - 43.8
+     - 43.9
      -
      - 25 to 70
    * - TopMetal2
@@ -1064,7 +1067,7 @@ lowest 800 x 800 um window after fill.
      - 39.2
      -
      - 13.4
-     - 49.6
+     - 50.9
      -
      - 25 to 70
 

@@ -101,11 +101,38 @@ their own in this folder.
      - 1,077 gcell edges, 3,417 tracks
      - 0, and 0 from the kit's deck
      - 133,952
+   * - L5
+     - lane
+     - 1d3d129
+     - whole sign-off with fill and density, SIGNOFF PASS
+     - +0.967
+     - 0
+     - +0.092 (fast)
+     - 3 gcell edges, 6 tracks
+     - 0, and 0 from the kit's deck with density
+     - 230,146
+   * - T5
+     - top
+     - 1d3d129
+     - whole sign-off with fill and density, SIGNOFF PASS
+     - +1.269
+     - 0
+     - +0.037 (fast, shift)
+     - 1,049 gcell edges, 3,235 tracks
+     - 0, and 0 from the kit's deck with density
+     - 140,366
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
 extracted parasitics. The top's overflow counts tracks over the adjusted
 capacity at the first global route.
+
+Between T4 and L5 the steps that both levels repeated (tree, global route,
+route, finish, scan swap, GDS merge) moved into ``flow/common``. Rebuilt from
+the sources of commit ``6e042e5`` before and after the move, both levels'
+DEF, netlists, SPEF, GDS and reports were byte-identical, and sign-off's
+slack and electrical checks gave the same figures (lane +1.168 ns setup,
++0.077 ns hold; top +1.099 ns, +0.098 ns).
 
 Interpolation fraction width
 ----------------------------
