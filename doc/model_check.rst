@@ -768,8 +768,9 @@ and 2 only. The stream is now testbench run ``two_closes``, which fails on
 the earlier RTL with ``one_close_pending`` in lane 3's plane writer and passes
 with the fix. The shortest counterexample of the formal model contained a
 whole plane, at least 4,096 beats, which no engine reached. With the fix,
-abc pdr still finds no invariant for lane 3 within 600 s, so the proof of
-lane 3 is open.
+abc pdr still finds no invariant for lane 3 within 600 s, and a run of the
+same task with a limit of 3,000 s also ended with ``DONE (TIMEOUT, rc=8)``,
+so the proof of lane 3 is open.
 
 Running
 -------
