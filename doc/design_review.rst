@@ -6,7 +6,8 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the change that was made to the plan, and the test or
 run that covers it. Rows R-1 to R-3 come from a second review of the plan,
 made after the first RTL was written, and cover changes to the architecture
-(stacks and ``pix_close``). The run that gives a figure is named in
+(stacks and ``pix_close``). Row R-4 comes from the formal check of the
+one-close bound and changes the framing rule after a close. The run that gives a figure is named in
 ``runs/README.rst``.
 
 .. list-table::
@@ -169,3 +170,16 @@ made after the first RTL was written, and cover changes to the architecture
        at once. Geometry is loaded after the old stack's last slab has left
        the block.
      - testbench run ``stacks``; Murphi model of the lane protocol
+   * - R-4
+     - After a close the top forwards the held ``cam_first`` on lane 0's
+       credit alone. Lane 3 writes row 63 until the plane's last beat, so
+       when two planes cut at beat 1 follow a complete plane, the second
+       close reaches lane 3 11 cycles after the first, while the first still
+       waits. The two are merged, and lane 3 counts one plane fewer than the
+       top from then on.
+     - high
+     - After a close the held ``cam_first`` waits for every lane's credit,
+       which a lane gives only with no close pending (commit ``b75b4ac``).
+     - testbench run ``two_closes``; assertion ``one_close_pending`` in
+       every RTL run; formal proof for lanes 0 to 2, undecided for lane 3
+       (``model_check.rst``, M-5)
