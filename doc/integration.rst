@@ -107,7 +107,7 @@ block, and reaches the pins from outside the outline.
 
 Inside the top the lanes stand two above and two below a central spine, each
 with its pin edge towards the spine. The positions below are those of the
-routed DEF of run T4 and of the build at commit 28b6849, which agree.
+routed DEF of run T5.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +164,7 @@ Pins
 The block has 235 signal pins and two supply pins. Each signal pin is
 1.0 x 0.2 um and touches the die edge, and neighbouring pins alternate between
 the two layers of their edge. Pins are listed in order along the edge, each
-bus from bit 0. Positions are pin centres in the routed DEF of the build at
-commit 28b6849, whose signal pins equal those of run T4.
+bus from bit 0. Positions are pin centres in the routed DEF of run T5.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +233,9 @@ supply. The top's supply pins are its TopMetal2 stripes, which run across the
 whole die from the west edge to the east edge. The chip's grid must join
 every stripe at its ends on both edges, since TopMetal2 is the kit's top metal
 and the abstract obstructs everything over the block. Centres are from the
-routed DEF of the build at commit 28b6849. They lie symmetric about the die's
-horizontal centre line, which the lanes' TopMetal2 fill relies on, so the chip
-must not move them. The hand-off LEF gives the exact shapes.
+routed DEF of run T5. They lie symmetric about the die's horizontal centre
+line, which the lanes' TopMetal2 fill relies on, so the chip must not move
+them. The hand-off LEF gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +259,9 @@ must not move them. The hand-off LEF gives the exact shapes.
      - 75.6
      - y 85.05 + 75.6 k, k = 0 to 29
 
-``VSS`` and ``VDD`` alternate every 37.8 um and lie symmetric about the die's
-horizontal centre line, so all four lanes meet them at the same heights,
-mirrored or not. Below them the top has Metal1 rails, TopMetal1 pairs over the
+``VSS`` and ``VDD`` alternate every 37.8 um, with centres at y 9.45 + 37.8 k
+for k = 1 to 60, and lie symmetric about the die's horizontal centre line, so
+all four lanes meet them at the same heights, mirrored or not. Below them the top has Metal1 rails, TopMetal1 pairs over the
 spine and the channels, and Metal5 stripes over the FIFOs. Each lane
 brings its own grid with TopMetal1 stripes of 2.2 um at 75.6 um for each net,
 which the top stripes join with two TopVia2 cuts at each crossing.
@@ -276,7 +275,7 @@ The specification allows a static drop of 3% of 1.2 V (36 mV) on each rail in
 the block, 1.5% (18 mV) to each level, measured from that level's supply pins.
 The measured drops in the first table under Figures are far below these
 shares, and the two levels' worst figures together come to at most 0.12%
-(1.41 mV) on either rail. Sign-off takes each level's supply pins as ideal
+(1.43 mV) on either rail. Sign-off takes each level's supply pins as ideal
 sources, so the drop of the chip's grid, package and bumps up to the stripes
 comes on top of these figures. The estimate in ``floorplan.rst``, which feeds
 each stripe at the two die edges alone, gives under 9 mV on each rail for the
@@ -469,6 +468,12 @@ its data ports, 4.5 ns for ``rst_n``, ``scan_en`` and the scan ports, 25.0 ns
 in ``shift``), which matter only for timing the lane alone and are derived in
 ``floorplan.rst``.
 
+Both levels bound every data edge at 0.9 ns (``specification.rst``, Levels and
+clocks), and the hand-off SDC of each mode and corner carries that bound. The
+timing models state only the cells' own limit of about 2.5 ns at the ports, so
+the chip's timing does not hold the edges that it drives into the inputs to
+0.9 ns.
+
 Memory BIST
 -----------
 
@@ -510,6 +515,10 @@ on TopMetal2 other than the block's own stripes, which the abstract states by
 obstructing the whole outline. The chip fills around the block and keeps its
 fill outside the outline.
 
+Every density rule of the kit passes on both levels. The top's densities,
+listed under Figures, are those of the whole block with the four lanes
+merged.
+
 sky130 reference
 ----------------
 
@@ -544,10 +553,12 @@ Not checked
   one extraction of each level scaled for each corner.
 * Capture cycles, the SRAMs and the clock gates' function outside shift are
   not simulated. The scan check only shifts the chains.
-* The one-close bound of the lanes (``model_check.rst``, M-5) is proved
-  formally for lanes 0 to 2 only; for lane 3 the proof ends undecided, and the
-  bound rests there on the RTL assertion ``one_close_pending`` and the
-  testbench.
+* The one-close bound of the lanes (``model_check.rst``, M-5). After a close
+  the top holds the next plane's first beat until every lane gives credit, so
+  each lane holds at most one close. The bound is proved formally for lanes 0
+  to 2. For lane 3 the proof ends undecided within its 600 s limit, and the
+  bound rests there on the RTL assertion ``one_close_pending``, which every
+  RTL run checks, and on testbench run ``two_closes``.
 * The sky130 reference is not timed.
 * The cell counts lie well below the plan's estimates of 17,000 a lane and
   13,000 at the top, because the control needs fewer flops than planned
@@ -582,88 +593,102 @@ must be rebuilt after any change to either level's layout, because
 ``make handoff`` makes the sky130 reference itself when it is missing or
 older than the RTL. ``HANDOFF_DIR`` sets the output folder
 (``build/handoff``) and ``HANDOFF_THREADS`` the threads of each session (4).
-The figures below are then taken from the new sign-off reports and views.
 
 Figures
 -------
 
-The first table is from the sign-off runs. Lane figures come from run L4
-(commit ``d50ff7b``, ``build/signoff/dsr_lane/report.json``) and top figures
-from run T4 (commit ``e217296``, ``build/signoff/isabela_dsr/report.json``).
-The hand-off views are made from these two layouts. Corners are given as
-slow, typical and fast.
+The first table is from the sign-off runs of the release, both made in a clean
+clone of commit ``1d3d129``. Lane figures come from run L5
+(``build/signoff/dsr_lane/report.json``) and top figures from run T5
+(``build/signoff/isabela_dsr/report.json``). The hand-off views are made from
+these two layouts. Corners are given as slow, typical and fast.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - report figure or check
-     - lane (L4)
-     - top (T4)
+     - lane (L5)
+     - top (T5)
    * - die (um)
      - ``die_width_um``, ``die_height_um``
      - 1,477.92 x 986.58
      - 3,021.12 x 2,324.70
    * - static drop on ``VDD``
      - check ``ir``, ``drop/VDD``
-     - 0.051% (0.61 mV)
-     - 0.067% (0.80 mV)
+     - 0.043% (0.52 mV)
+     - 0.076% (0.91 mV)
    * - static drop on ``VSS``
      - check ``ir``, ``drop/VSS``
      - 0.034% (0.41 mV)
-     - 0.075% (0.90 mV)
+     - 0.070% (0.84 mV)
    * - worst static drop, share 1.5%
      - ``ir_drop_pct``
-     - 0.051%
-     - 0.075%
+     - 0.043%
+     - 0.076%
    * - ``clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_clk_func_*``
-     - 1.401, 0.855, 0.545
-     - 2.500, 1.535, 0.984
+     - 1.192, 0.731, 0.474
+     - 2.371, 1.471, 0.949
    * - ``clk`` insertion delay in ``shift`` (ns)
      - ``clock_arrival_clk_shift_*``
-     - 1.401, 0.855, 0.545
-     - 2.498, 1.534, 0.984
+     - 1.192, 0.731, 0.474
+     - 2.384, 1.479, 0.954
    * - ``reg_clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_reg_clk_func_*``
      -
-     - 0.853, 0.527, 0.338
+     - 1.016, 0.623, 0.397
    * - skew of the tree (ns)
      - ``clock_skew_ns``
-     - 0.129
-     - 0.317
+     - 0.124
+     - 0.466
    * - worst port skew (ns)
      - ``port_skew_ns``
-     - 0.071 (slow)
-     - 0.234 (``shift``, slow)
+     - 0.070 (slow)
+     - 0.279 (``shift``, slow)
    * - port skew in ``func`` at the slow corner (ns)
      - check ``clocks``, ``port_skew/func/slow_1p08V_125C``
-     - ``clk`` 0.071
-     - ``clk`` 0.085, ``reg_clk`` 0.027
+     - ``clk`` 0.070
+     - ``clk`` 0.091, ``reg_clk`` 0.113
    * - setup slack, ``func``, slow (ns)
      - ``setup_slack_func_slow_1p08V_125C_ns``
-     - +1.168
-     - +1.099
+     - +0.967
+     - +1.269
    * - worst hold slack (ns)
      - ``hold_slack_ns``
-     - +0.077 (``func``, fast)
-     - +0.098 (``shift``, fast)
+     - +0.092 (fast, both modes)
+     - +0.037 (``shift``, fast)
+   * - worst data transition, slow, bound 0.9 ns (ns)
+     - check ``electrical``, ``slew/func/slow_1p08V_125C``
+     - 0.688
+     - 0.696
    * - power on the workload, ``func``, typical (mW)
      - ``power_mw``
-     - 15.63
-     - 71.21, with 65.50 in the lanes and FIFOs
+     - 15.64
+     - 71.37, with 65.51 in the lanes and FIFOs
    * - nets breaking an antenna rule
      - check ``antenna``
      - 0
      - 0
+   * - Activ and GatPoly density, limits 35 to 55 and at least 15 (%)
+     - check ``drc``, ``density.log``
+     - 37.58, 19.04
+     - 35.59, 19.45
+   * - Metal1 to Metal5 density, limits 35 to 60 (%)
+     - check ``drc``, ``density.log``
+     - 37.96, 36.12, 40.73, 44.35, 45.62
+     - 39.34, 38.08, 40.55, 45.05, 43.24
+   * - TopMetal1 and TopMetal2 density, limits 25 to 70 (%)
+     - check ``drc``, ``density.log``
+     - 45.10, 39.17
+     - 43.85, 50.92
 
 Port skew is the largest difference between a port register's clock arrival
 and the mean arrival. In ``shift`` all flops of the top count as port
 registers.
 
-The second table is from later builds and other runs, each named in the
-table. The build at commit ``28b6849`` ran sign-off's slack and electrical
-checks alone.
+The second table is from other files of the same runs and from the release
+run's hand-off at commit ``1d3d129``, each named in the table.
 
 .. list-table::
    :header-rows: 1
@@ -672,51 +697,54 @@ checks alone.
      - source
      - lane
      - top
-   * - setup slack, ``func``, slow (ns)
-     - build at commit ``28b6849``, ``setup_slack_func_slow_1p08V_125C_ns``
-     - +0.924
-     - +0.969
-   * - worst hold slack (ns)
-     - build at commit ``28b6849``, ``hold_slack_ns``
-     - +0.081 (fast)
-     - +0.075 (``shift``, fast)
-   * - worst data transition, slow, bound 0.9 ns (ns)
-     - build at commit ``28b6849``, check ``electrical``
-     - 0.729
-     - 0.800
    * - flops in each chain
-     - build at commit ``28b6849``, ``scan_chains.txt`` of each level
+     - runs L5 and T5, ``scan_chains.txt`` of each level
      - 796 and 796 (chains 2l and 2l+1)
-     - 666 and 667 (chains 8 and 9)
+     - 667 and 667 (chains 8 and 9)
    * - wire length of each chain (mm)
-     - build at commit ``28b6849``, ``scan_chains.txt`` of each level
+     - runs L5 and T5, ``scan_chains.txt`` of each level
      - 22.46 and 16.13
-     - 17.03 and 18.48
+     - 17.44 and 18.56
    * - diodes at the lanes' pins
-     - build at commit ``28b6849``, routed DEF of the top
+     - run T5, routed DEF of the top
      -
-     - 540
+     - 541
+   * - cycle match
+     - runs L5 and T5, own check ``cycle-match``
+     -
+     - 16,576 words equal in all four records, the last at cycle 38,012
    * - insertion delay in the hand-off SDC, ``func``, slow, late and
        early (ns)
-     - hand-off at commit ``28b6849``,
-       ``isabela_dsr/isabela_dsr_func_slow.sdc``
+     - hand-off, ``isabela_dsr/isabela_dsr_func_slow.sdc``
      -
-     - ``clk`` 2.619 and 2.370, ``reg_clk`` 0.902 and 0.802
+     - ``clk`` 2.484 and 2.248, ``reg_clk`` 1.067 and 0.964
+   * - largest difference of the top's timing model from flat timing,
+       tolerance 20 ps (ps)
+     - hand-off, ``work/isabela_dsr/model_check.txt``
+     -
+     - 9.4, 6.2, 5.8 over 440 port paths at each corner
+   * - wire capacitance of the SPEF against sign-off's
+     - hand-off, ``work/<level>/signoff.txt``
+     - equal at all three corners
+     - equal at all three corners
+   * - read-back items passed
+     - hand-off, ``work/<level>/readback.txt``
+     - 162
+     - 182
    * - gate area behind an input pin (um2)
-     - hand-off at commit ``28b6849``, ``isabela_dsr/isabela_dsr.lef``
+     - hand-off, ``isabela_dsr/isabela_dsr.lef``
      -
-     - 0.109 to 0.967, the most on ``clk``
+     - 0.109 to 0.725, the most on ``clk`` and ``scan_in[8]``
    * - diffusion area of an output pin (um2)
-     - hand-off at commit ``28b6849``, ``isabela_dsr/isabela_dsr.lef``
+     - hand-off, ``isabela_dsr/isabela_dsr.lef``
      -
      - 0.709 to 2.827
    * - sky130 reference
-     - hand-off at commit ``28b6849``,
-       ``sky130_reference/synth_results.txt``
+     - hand-off, ``sky130_reference/synth_results.txt``
      -
-     - 32,986 cells, 7,704 registers, 10,231,760 um2, worst slack -3.252 ns
+     - 32,784 cells, 7,705 registers, 10,230,683 um2, worst slack -3.122 ns
        before repair
-   * - cycle match
-     - run OC1 in ``checks.rst``
-     -
-     - 16,576 words equal in all four records, the last at cycle 38,012
+
+The model is compared with flat timing on every port path but the setup arcs
+of ``rst_n``, ``reg_rst_n`` and ``scan_in[8]``, which end at path exceptions in
+flat timing. The model is slower on those three by up to 2.17 ns.
