@@ -1,5 +1,5 @@
 L3: bank hold margin, first whole sign-off of the lane
-=====================================================
+======================================================
 
 Run L2 showed the bank inputs losing about 0.05 ns of hold at the fast corner
 between the placement estimate, on which hold is repaired, and sign-off's

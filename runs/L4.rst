@@ -1,5 +1,5 @@
 L4: lane outline for FRACTION_BITS 10, first SIGNOFF PASS
-========================================================
+=========================================================
 
 With ``FRACTION_BITS`` at 10 the lane's netlist grew, and the floorplan check
 failed on starting utilization: 60.7% of the core less the banks against the

@@ -1,5 +1,5 @@
 T4: crossing schemes listed, first SIGNOFF PASS of the top
-=========================================================
+==========================================================
 
 Run T3 left four items of the top's whole sign-off open, none of them in the
 layout. ``structure`` found ``reg_wdata[31:24]`` unread, which is right,
