@@ -15,7 +15,7 @@ define signoff_whole
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 endef
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-1.0 signoff-lane signoff-top
 
 signoff-lane: gds-lane views-lane
 	$(call signoff_whole,signoff/dsr_lane.toml,build/signoff/dsr_lane)
@@ -24,5 +24,10 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane gds-top
 	$(call signoff_whole,signoff/isabela_dsr.toml,build/signoff/isabela_dsr)
 
-signoff: signoff-top
+# release 1.0 as released
+signoff-1.0: signoff-top
 	$(MAKE) own-checks
+
+# release 1.1: the 1.0 layouts are the ECO's base, and only 1.1 is signed off
+signoff: signoff-eco-top
+	$(MAKE) own-checks-eco
