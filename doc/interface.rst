@@ -236,6 +236,12 @@ Writes to read-only fields are ignored.
      - RW
      - 64
      - bits 15:0, planes per stack
+   * - 0x04
+     - ``REVISION``
+     - RO
+     - 0x0000_0001 (IHP), 0 (sky130)
+     - bits 3:0 ``KIT`` (0 sky130, 1 IHP SG13G2), bits 11:8 ``METAL`` (0 in
+       release 1.1)
    * - 0x08
      - ``PLANE_COUNT``
      - R, write clears
@@ -308,6 +314,10 @@ Writes to read-only fields are ignored.
      - bits 23:0, signed Q8.16
 
 Unused bits of a register read as 0. The counters are 32 bits and wrap.
+``REVISION`` is a constant of the layout and needs no reset. ``METAL`` is
+raised by each metal-only change of a later release. A layout of release 1.0
+reads 0 at 0x04, the value of the sky130 part, so release 1.1 replaces 1.0 for
+any IHP mask set.
 ``FRAME_ERROR`` is set by a short plane and by a dropped beat, the events that
 ``SHORT_PLANE_COUNT`` and ``DROPPED_BEAT_COUNT`` count. ``RANGE_ERROR`` is set
 by any lane's ``stat_error``.

@@ -138,6 +138,29 @@ clock mux cell, so both use the plain two-input mux, with ``select`` = 1 giving
 ``clk1``. The test bypass of ``reset_synchronizer`` is the same mux cell
 (instance ``u_bypass``), to keep it out of the reset logic in synthesis.
 
+Revision code
+-------------
+
+From release 1.1 the ``REVISION`` register reads its field from a wrapper of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - IHP SG13G2
+     - sky130
+   * - ``revision_code``
+     - ``sg13g2_tiehi`` (``L_HI``) and ``sg13g2_tielo`` (``L_LO``), one pair
+       for each of the eight field bits, instances ``u_kit0_high`` to
+       ``u_metal3_low``
+     - none, the field is driven to 0
+
+On IHP each bit's net is joined to one cell of its pair and the other cell's
+output is left open, so that a metal-only change can move a bit. The
+wrapper's hierarchy and cells are kept through synthesis, so the constants
+are not folded into the read mux.
+
 Model differences and design rules
 ----------------------------------
 
