@@ -1,5 +1,5 @@
-if {[llength $argv] < 4 || [llength $argv] % 3 != 1} {
-  puts "usage: tclsh handoff_compare.tcl TOLERANCE_PS CORNER FLAT MODEL ..."
+if {[llength $argv] < 5 || [llength $argv] % 4 != 1} {
+  puts "usage: tclsh handoff_compare.tcl TOLERANCE_PS MODE CORNER FLAT MODEL ..."
   exit 2
 }
 set tolerance [lindex $argv 0]
@@ -26,9 +26,9 @@ proc paths {path} {
 }
 
 if {[catch {
-  puts [format "%-6s %6s %10s %10s %10s %10s  %s" corner paths "setup ps" "hold ps" "mean ps" "limit ps" "worst path"]
+  puts [format "%-6s %-6s %6s %10s %10s %10s %10s  %s" mode corner paths "setup ps" "hold ps" "mean ps" "limit ps" "worst path"]
   set bounded {}
-  foreach {corner flat model} [lrange $argv 1 end] {
+  foreach {mode corner flat model} [lrange $argv 1 end] {
     set reference [paths $flat]
     set modelled [paths $model]
     set worst [dict create max 0.0 min 0.0]
@@ -46,7 +46,7 @@ if {[catch {
       lassign [dict get $modelled $key] other other_kind
       # a reset or crossing bound by set_max_delay has no check in the model, which counts from the clock pin
       if {$kind eq "exception"} {
-        dict lappend bounded $key "$corner [format %+.1f [expr {($other - $slack) * 1000}]]"
+        dict lappend bounded [list $mode {*}$key] "$corner [format %+.1f [expr {($other - $slack) * 1000}]]"
         continue
       }
       if {$kind eq "none" || $other_kind eq "none"} {
@@ -63,13 +63,14 @@ if {[catch {
       set sum [expr {$sum + abs($difference)}]
       incr count
     }
-    puts [format "%-6s %6d %+10.1f %+10.1f %10.1f %10.1f  %s" $corner $count [dict get $worst max] [dict get $worst min] \
+    puts [format "%-6s %-6s %6d %+10.1f %+10.1f %10.1f %10.1f  %s" $mode $corner $count [dict get $worst max] [dict get $worst min] \
       [expr {$count ? $sum / $count : 0}] $tolerance $where]
-    result model:$corner [expr {$count > 0 && $largest <= $tolerance && ![llength $odd]}] \
+    result model:$mode:$corner [expr {$count > 0 && $largest <= $tolerance && ![llength $odd]}] \
       "$count port paths, the model within [format %.1f $largest] ps of flat timing (limit $tolerance ps)[expr {[llength $odd] ? ", [llength $odd] differ in kind, such as [lindex $odd 0]" : ""}]"
   }
   dict for {key differences} $bounded {
-    puts "NOTE exception: [lindex $key 0] [dict get {max setup min hold} [lindex $key 1]] is bound by a path exception in flat timing, not judged; model minus flat, ps: [join $differences {, }]"
+    lassign $key mode port delay
+    puts "NOTE exception: $port [dict get {max setup min hold} $delay] in $mode is bound by a path exception in flat timing, not judged; model minus flat, ps: [join $differences {, }]"
   }
 } message]} {
   result run 0 $message

@@ -1,5 +1,6 @@
 set root $::env(PROJECT_ROOT)
 set side $::env(PORTS_SIDE)
+set mode $::env(PORTS_MODE)
 set corner $::env(PORTS_CORNER)
 set views $::env(PORTS_VIEWS)
 source $root/flow/common/platform.tcl
@@ -22,7 +23,7 @@ if {[catch {
   } else {
     # the top's own model in a shell with the same ports
     read_liberty $cell_lib($corner)
-    read_liberty $views/$design/${design}_$corner.lib
+    read_liberty $views/$design/[model_name $design $mode $corner].lib
     set source [open $views/$design/$design.v]
     set header {}
     while {[gets $source line] >= 0} {
@@ -43,14 +44,14 @@ if {[catch {
     link_design ${design}_shell
   }
 
-  # the hand-off constraints of this corner in both sessions; current_design names the top, which the shell is not
-  set sdc $views/$design/${design}_func_$corner.sdc
-  set copy [open $::env(PORTS_WORK)/${design}_func_${corner}_$side.sdc w]
+  # the hand-off constraints of this mode and corner in both sessions; current_design names the top, which the shell is not
+  set sdc $views/$design/${design}_${mode}_$corner.sdc
+  set copy [open $::env(PORTS_WORK)/${design}_${mode}_${corner}_$side.sdc w]
   set source [open $sdc]
   puts $copy [regsub -all -line {^current_design .*$} [read $source] ""]
   close $source
   close $copy
-  read_sdc $::env(PORTS_WORK)/${design}_func_${corner}_$side.sdc
+  read_sdc $::env(PORTS_WORK)/${design}_${mode}_${corner}_$side.sdc
 
   # the worst setup and hold path of each port, and whether a path exception bounds it in place of a check:
   # PORT max|min SLACK check|exception|none
@@ -70,9 +71,9 @@ if {[catch {
   }
   close $file
 } message]} {
-  puts "FAIL ports:$side:$corner: $message"
+  puts "FAIL ports:$side:$mode:$corner: $message"
   puts "0 passed, 1 failed"
   exit 1
 }
-puts "PASS ports:$side:$corner: port slacks in $::env(PORTS_OUT)"
+puts "PASS ports:$side:$mode:$corner: port slacks in $::env(PORTS_OUT)"
 puts "1 passed, 0 failed"

@@ -1,5 +1,6 @@
 set root $::env(PROJECT_ROOT)
 set design $::env(READBACK_DESIGN)
+set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set views $::env(READBACK_VIEWS)
 set netlist $::env(READBACK_NETLIST)
@@ -45,6 +46,7 @@ proc load {item script} {
 
 source $root/flow/common/platform.tcl
 source $root/flow/$design/config.tcl
+source $root/flow/handoff/timing.tcl
 set libraries [list $cell_lib($corner)]
 set abstracts {}
 foreach macro $macros {
@@ -53,7 +55,7 @@ foreach macro $macros {
 }
 if {[info exists blocks]} {
   foreach name $blocks {
-    lappend libraries $block_view_dir/${name}_$corner.lib
+    lappend libraries $block_view_dir/[model_name $name $mode $corner].lib
     lappend abstracts $block_view_dir/$name.lef
   }
 }
@@ -79,7 +81,8 @@ if {[catch {
         result lef:obstructions [expr {[llength $obstructions] > 0}] "on [expr {[llength $obstructions] ? [join $obstructions {, }] : "no layer"}]"
       }
     } else {
-      load liberty:${design}_$corner.lib [list read_liberty $views/${design}_$corner.lib]
+      set model [model_name $design $mode $corner]
+      load liberty:$model.lib [list read_liberty $views/$model.lib]
       set cell [get_lib_cells -quiet */$design]
       result liberty:cell [expr {[llength $cell] == 1}] "[llength $cell] cells named $design"
     }
@@ -149,7 +152,6 @@ if {[catch {
 
   # the plain numbers time every port as the project's constraints did
   if {$record ne ""} {
-    source $root/flow/handoff/timing.tcl
     set now [file rootname $record].readback
     write_port_slacks $now
     set expected [split [string trim [read [set file [open $record]]]] \n]

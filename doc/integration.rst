@@ -35,7 +35,9 @@ stage makes any more are removed.
      - routed netlist, and the same with supply pins for LVS, with the lanes
        as instances of ``dsr_lane``
    * - ``isabela_dsr/isabela_dsr_{slow,typ,fast}.lib``
-     - timing model of the top, one for each corner
+     - timing model of the top in ``func``, one for each corner
+   * - ``isabela_dsr/isabela_dsr_shift_{slow,typ,fast}.lib``
+     - timing model of the top in ``shift``, one for each corner
    * - ``isabela_dsr/isabela_dsr_{slow,typ,fast}.spef``
      - parasitics of the top, one for each corner
    * - ``isabela_dsr/isabela_dsr_{func,shift}_{slow,typ,fast}.sdc``

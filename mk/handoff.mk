@@ -29,8 +29,12 @@ handoff_rc_scale_slow := 1.12
 handoff_rc_scale_typ := 1.00
 handoff_rc_scale_fast := 0.88
 
-# the model of the top is held to flat timing at its ports within this
+# the models of the top are held to flat timing at its ports within this
 HANDOFF_MODEL_TOLERANCE_PS ?= 20
+
+# $(call handoff_model_name,LEVEL,MODE,CORNER), where the func models keep their names of release 1.0
+handoff_model_name = $(1)_$(if $(filter-out func,$(2)),$(2)_)$(3)
+handoff_model_file = $(HANDOFF_DIR)/$(1)/$(call handoff_model_name,$(1),$(2),$(3)).lib
 
 handoff_commit = $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- 2>/dev/null || echo +dirty)
 
@@ -67,7 +71,7 @@ handoff_lef_source_$(1) := $$(if $$(handoff_parent_$(1)),$$(shell $(handoff_pyth
 handoff_block_lefs_$(1) := $$(foreach block,$$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$$(block)/$$(block).lef)
 handoff_spefs_$(1) := $$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef)
 handoff_views_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v \
-  $$(handoff_spefs_$(1)) $$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).lib) \
+  $$(handoff_spefs_$(1)) $$(foreach mode,$(handoff_modes),$$(foreach corner,$(handoff_corners),$$(call handoff_model_file,$(1),$$(mode),$$(corner)))) \
   $$(foreach mode,$(handoff_modes),$$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$$(mode)_$$(corner).sdc))
 
 # the GDS exactly as sign-off read it
@@ -105,20 +109,23 @@ $$(handoff_spefs_$(1)) &: $(handoff_work)/$(1)/extract.hash
 	    --scale $(handoff_rc_scale_$(corner)) --out $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef),$$(handoff_spefs_$(1)))
 endef
 
-# one level's timing model at one corner, from the constraints without their port drivers
+# one level's timing model in one mode at one corner, from the constraints without their port drivers and over the
+# blocks' models of the same mode
 define handoff_model
-$(handoff_work)/$(1)/model_$(2).hash: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $$(foreach block,$$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$$(block)/$$(block)_$(2).lib) handoff-hashes
-	$$(call handoff_hash,$$(handoff_db_$(1)) $$(filter-out handoff-hashes,$$^) constraints/$(1)/func.sdc /opt/signoff/sdc.tcl \
-	  flow/handoff/model.tcl flow/common/platform.tcl flow/$(1)/config.tcl,$(ROUTER_VERSION))
+$(handoff_work)/$(1)/$(call handoff_model_name,model,$(2),$(3)).hash: $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+  $$(foreach block,$$(handoff_blocks_$(1)),$$(call handoff_model_file,$$(block),$(2),$(3))) handoff-hashes
+	$$(call handoff_hash,$$(handoff_db_$(1)) $$(filter-out handoff-hashes,$$^) constraints/$(1)/$(2).sdc /opt/signoff/sdc.tcl \
+	  flow/handoff/model.tcl flow/handoff/timing.tcl flow/common/platform.tcl flow/$(1)/config.tcl,$(ROUTER_VERSION))
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(handoff_work)/$(1)/model_$(2).hash
-	$$(call handoff_stage,$(1),model_$(2),HANDOFF_CORNER=$(2) HANDOFF_DB=$$(handoff_db_$(1)) $(handoff_router) flow/handoff/model.tcl,$$@)
+$(call handoff_model_file,$(1),$(2),$(3)): $(handoff_work)/$(1)/$(call handoff_model_name,model,$(2),$(3)).hash
+	$$(call handoff_stage,$(1),$(call handoff_model_name,model,$(2),$(3)),HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=$$(handoff_db_$(1)) \
+	  $(handoff_router) flow/handoff/model.tcl,$$@)
 endef
 
 # one level's constraints in one mode at one corner, port budgets resolved against the built tree
 define handoff_sdc
 $(handoff_work)/$(1)/sdc_$(2)_$(3).hash: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-  $$(foreach block,$$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$$(block)/$$(block)_$(3).lib) handoff-hashes
+  $$(foreach block,$$(handoff_blocks_$(1)),$$(call handoff_model_file,$$(block),$(2),$(3))) handoff-hashes
 	$$(call handoff_hash,$$(filter-out handoff-hashes,$$^) constraints/$(1)/$(2).sdc /opt/signoff/sdc.tcl flow/handoff/resolve_sdc.tcl \
 	  flow/handoff/timing.tcl flow/common/platform.tcl flow/$(1)/config.tcl,$(handoff_timer_version))
 
@@ -127,7 +134,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(handoff_work)/$(1)/sdc_$(2)_$(3).hash
 endef
 
 $(foreach level,$(handoff_levels),$(eval $(call handoff_level,$(level))))
-$(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(level),$(corner)))))
+$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
+  $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
 $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
@@ -181,12 +189,15 @@ $(handoff_work)/%/readback.txt: $(handoff_work)/%/readback.hash
 	@echo "handoff $* read-back"
 	@mkdir -p $(handoff_work)/$*/readback
 	@failed=0; settings="READBACK_DESIGN=$* READBACK_VIEWS=$(HANDOFF_DIR)/$*"; \
-	{ $(call handoff_session,$(handoff_work)/$*/readback/views_router.log,$$settings READBACK_CORNER=typ READBACK_NETLIST= $(handoff_router) checks/handoff_readback.tcl); \
-	$(call handoff_session,$(handoff_work)/$*/readback/lvs_router.log,$$settings READBACK_CORNER=typ READBACK_NETLIST=$(HANDOFF_DIR)/$*/$*_pg.v $(handoff_router) checks/handoff_readback.tcl); \
+	{ $(call handoff_session,$(handoff_work)/$*/readback/views_router.log,$$settings READBACK_MODE=func READBACK_CORNER=typ READBACK_NETLIST= \
+	  $(handoff_router) checks/handoff_readback.tcl); \
+	$(call handoff_session,$(handoff_work)/$*/readback/lvs_router.log,$$settings READBACK_MODE=func READBACK_CORNER=typ \
+	  READBACK_NETLIST=$(HANDOFF_DIR)/$*/$*_pg.v $(handoff_router) checks/handoff_readback.tcl); \
 	for corner in $(handoff_corners); do \
-	  $(call handoff_session,$(handoff_work)/$*/readback/views_timer_$$corner.log,$$settings READBACK_CORNER=$$corner READBACK_NETLIST= $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
 	  for mode in $(handoff_modes); do \
-	    design="$$settings READBACK_CORNER=$$corner READBACK_NETLIST=$(HANDOFF_DIR)/$*/$*.v READBACK_SPEF=$(HANDOFF_DIR)/$*/$*_$$corner.spef \
+	    $(call handoff_session,$(handoff_work)/$*/readback/views_timer_$${mode}_$$corner.log,$$settings READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	      READBACK_NETLIST= $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
+	    design="$$settings READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_NETLIST=$(HANDOFF_DIR)/$*/$*.v READBACK_SPEF=$(HANDOFF_DIR)/$*/$*_$$corner.spef \
 	      READBACK_SDC=$(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc"; \
 	    $(call handoff_session,$(handoff_work)/$*/readback/$${mode}_$${corner}_router.log,$$design $(handoff_router) checks/handoff_readback.tcl); \
 	    $(call handoff_session,$(handoff_work)/$*/readback/$${mode}_$${corner}_timer.log,$$design \
@@ -196,9 +207,10 @@ $(handoff_work)/%/readback.txt: $(handoff_work)/%/readback.hash
 	grep -c '^PASS' $@.new | sed 's/$$/ items passed/'; grep '^FAIL' $@.new; \
 	test $$failed -eq 0 && ! grep -q '^FAIL' $@.new && mv $@.new $@
 
-# the top's timing model against flat timing of both levels at the top's ports, in the func mode the model was written in
+# the top's timing models against flat timing of both levels at the top's ports, each in the mode it was written in
 handoff_flat_inputs := $(HANDOFF_DIR)/isabela_dsr/isabela_dsr.v $(HANDOFF_DIR)/dsr_lane/dsr_lane.v $(handoff_spefs_isabela_dsr) $(handoff_spefs_dsr_lane) \
-  $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/isabela_dsr/isabela_dsr_$(corner).lib $(HANDOFF_DIR)/isabela_dsr/isabela_dsr_func_$(corner).sdc)
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(call handoff_model_file,isabela_dsr,$(mode),$(corner)) \
+    $(HANDOFF_DIR)/isabela_dsr/isabela_dsr_$(mode)_$(corner).sdc))
 
 $(handoff_work)/isabela_dsr/model_check.hash: $(handoff_flat_inputs) handoff-hashes
 	$(call handoff_hash,$(handoff_flat_inputs) checks/handoff_ports.tcl checks/handoff_compare.tcl flow/handoff/timing.tcl \
@@ -210,14 +222,16 @@ $(handoff_work)/isabela_dsr/model_check.txt: $(handoff_work)/isabela_dsr/model_c
 	@echo "handoff isabela_dsr model against flat timing"
 	@mkdir -p $(handoff_work)/isabela_dsr/model_check
 	@failed=0; pairs=""; \
-	{ for corner in $(handoff_corners); do \
-	  flat=$(handoff_work)/isabela_dsr/model_check/flat_$$corner; model=$(handoff_work)/isabela_dsr/model_check/model_$$corner; \
-	  $(call handoff_session,$$flat.log,$(handoff_ports) PORTS_SIDE=flat PORTS_CORNER=$$corner PORTS_OUT=$$flat.txt \
-	    PORTS_TOP_SPEF=$(HANDOFF_DIR)/isabela_dsr/isabela_dsr_$$corner.spef PORTS_LANE_SPEF=$(HANDOFF_DIR)/dsr_lane/dsr_lane_$$corner.spef \
-	    $(HANDOFF_TIMER) checks/handoff_ports.tcl); \
-	  $(call handoff_session,$$model.log,$(handoff_ports) PORTS_SIDE=model PORTS_CORNER=$$corner PORTS_OUT=$$model.txt \
-	    $(HANDOFF_TIMER) checks/handoff_ports.tcl); \
-	  pairs="$$pairs $$corner $$flat.txt $$model.txt"; \
+	{ for mode in $(handoff_modes); do \
+	  for corner in $(handoff_corners); do \
+	    flat=$(handoff_work)/isabela_dsr/model_check/flat_$${mode}_$$corner; model=$(handoff_work)/isabela_dsr/model_check/model_$${mode}_$$corner; \
+	    $(call handoff_session,$$flat.log,$(handoff_ports) PORTS_SIDE=flat PORTS_MODE=$$mode PORTS_CORNER=$$corner PORTS_OUT=$$flat.txt \
+	      PORTS_TOP_SPEF=$(HANDOFF_DIR)/isabela_dsr/isabela_dsr_$$corner.spef PORTS_LANE_SPEF=$(HANDOFF_DIR)/dsr_lane/dsr_lane_$$corner.spef \
+	      $(HANDOFF_TIMER) checks/handoff_ports.tcl); \
+	    $(call handoff_session,$$model.log,$(handoff_ports) PORTS_SIDE=model PORTS_MODE=$$mode PORTS_CORNER=$$corner PORTS_OUT=$$model.txt \
+	      $(HANDOFF_TIMER) checks/handoff_ports.tcl); \
+	    pairs="$$pairs $$mode $$corner $$flat.txt $$model.txt"; \
+	  done; \
 	done; } > $(handoff_work)/isabela_dsr/model_check/sessions.txt; \
 	grep '^FAIL' $(handoff_work)/isabela_dsr/model_check/sessions.txt; \
 	test $$failed -eq 0 || exit 1; \
@@ -237,7 +251,7 @@ handoff: $(handoff_all_views) $(handoff_all_checks)
 # each check must fail on views with faults put in by hand
 handoff_cases := tests/cases/handoff_readback
 handoff_bad := $(handoff_work)/bad
-handoff_bad_run = env PROJECT_ROOT=$(CURDIR) BLOCK_VIEW_DIR=$(handoff_block_dir) READBACK_DESIGN=dsr_lane TMPDIR=/tmp
+handoff_bad_run = env PROJECT_ROOT=$(CURDIR) BLOCK_VIEW_DIR=$(handoff_block_dir) READBACK_DESIGN=dsr_lane READBACK_MODE=func TMPDIR=/tmp
 handoff_lane_out := $(HANDOFF_DIR)/dsr_lane
 
 # $(call handoff_expect,LABEL,PATTERN,COMMAND) passes where the command fails with PATTERN in its output
@@ -257,11 +271,13 @@ handoff-bad: $(handoff_all_views) $(handoff_work)/isabela_dsr/model_check.txt
 	@sed -f $(handoff_cases)/no_supply.sed $(handoff_lane_out)/dsr_lane.lef > $(handoff_bad)/dsr_lane/dsr_lane.lef
 	@sed -f $(handoff_cases)/broken_liberty.sed $(handoff_lane_out)/dsr_lane_slow.lib > $(handoff_bad)/dsr_lane/dsr_lane_slow.lib
 	@cp -r $(HANDOFF_DIR)/isabela_dsr $(HANDOFF_DIR)/dsr_lane $(handoff_bad)/views/
-	@sed -f $(handoff_cases)/scaled_model.sed $(HANDOFF_DIR)/isabela_dsr/isabela_dsr_slow.lib > $(handoff_bad)/views/isabela_dsr/isabela_dsr_slow.lib
+	@for model in isabela_dsr_slow isabela_dsr_shift_slow; do \
+	  sed -f $(handoff_cases)/scaled_model.sed $(HANDOFF_DIR)/isabela_dsr/$$model.lib > $(handoff_bad)/views/isabela_dsr/$$model.lib; \
+	  ! cmp -s $(handoff_bad)/views/isabela_dsr/$$model.lib $(HANDOFF_DIR)/isabela_dsr/$$model.lib || { echo "$@: scaled_model.sed changed nothing in $$model.lib" >&2; exit 1; }; \
+	done
 	@for file in $(handoff_bad)/dsr_lane/*; do \
 	  ! cmp -s $$file $(handoff_lane_out)/$$(basename $$file) || { echo "$@: $$file is unchanged" >&2; exit 1; }; \
 	done
-	@! cmp -s $(handoff_bad)/views/isabela_dsr/isabela_dsr_slow.lib $(HANDOFF_DIR)/isabela_dsr/isabela_dsr_slow.lib || { echo "$@: scaled_model.sed changed nothing" >&2; exit 1; }
 	@missed=0; \
 	$(call handoff_expect,missing_nets,^FAIL timer:slow:spef:annotation: [1-9],$(handoff_bad_run) READBACK_CORNER=slow READBACK_VIEWS=$(handoff_lane_out) \
 	  READBACK_NETLIST=$(handoff_lane_out)/dsr_lane.v READBACK_SPEF=$(handoff_bad)/dsr_lane/dsr_lane_slow.spef $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
@@ -277,9 +293,12 @@ handoff-bad: $(handoff_all_views) $(handoff_work)/isabela_dsr/model_check.txt
 	  READBACK_NETLIST= $(handoff_router) checks/handoff_readback.tcl); \
 	$(call handoff_expect,broken_liberty,^FAIL timer:slow:liberty:dsr_lane_slow.lib: stopped,$(handoff_bad_run) READBACK_CORNER=slow \
 	  READBACK_VIEWS=$(handoff_bad)/dsr_lane READBACK_NETLIST= $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
-	$(call handoff_expect,scaled_model,^FAIL model:slow,env $(handoff_ports) PORTS_VIEWS=$(handoff_bad)/views PORTS_WORK=$(handoff_bad) PORTS_SIDE=model \
-	  PORTS_CORNER=slow PORTS_OUT=$(handoff_bad)/model_slow.txt $(HANDOFF_TIMER) checks/handoff_ports.tcl > $(handoff_bad)/model_slow.log \
-	  && tclsh checks/handoff_compare.tcl $(HANDOFF_MODEL_TOLERANCE_PS) slow $(handoff_work)/isabela_dsr/model_check/flat_slow.txt $(handoff_bad)/model_slow.txt); \
+	for mode in $(handoff_modes); do \
+	  $(call handoff_expect,scaled_$${mode}_model,^FAIL model:$$mode:slow,env $(handoff_ports) PORTS_VIEWS=$(handoff_bad)/views PORTS_WORK=$(handoff_bad) \
+	    PORTS_SIDE=model PORTS_MODE=$$mode PORTS_CORNER=slow PORTS_OUT=$(handoff_bad)/model_$${mode}_slow.txt $(HANDOFF_TIMER) checks/handoff_ports.tcl \
+	    > $(handoff_bad)/model_$${mode}_slow.log && tclsh checks/handoff_compare.tcl $(HANDOFF_MODEL_TOLERANCE_PS) $$mode slow \
+	    $(handoff_work)/isabela_dsr/model_check/flat_$${mode}_slow.txt $(handoff_bad)/model_$${mode}_slow.txt); \
+	done; \
 	$(call handoff_expect,swapped_gds,^FAIL signoff:$(notdir $(handoff_gds_isabela_dsr)),tclsh checks/handoff_signoff.tcl build/signoff/isabela_dsr/report.json \
 	  --same $(handoff_gds_isabela_dsr) $(HANDOFF_DIR)/dsr_lane/dsr_lane.gds --spef $(handoff_spefs_isabela_dsr)); \
 	test $$missed -eq 0

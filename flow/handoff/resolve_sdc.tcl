@@ -8,8 +8,8 @@ source $root/flow/common/platform.tcl
 source $root/flow/$design/config.tcl
 source $root/flow/handoff/timing.tcl
 
-# the routed netlist and its extraction at this corner, hardened blocks by their views
-read_corner_libraries $corner
+# the routed netlist and its extraction at this corner, hardened blocks by their views of this mode
+read_corner_libraries $corner {} $mode
 read_verilog $out/$design.v
 link_design $design
 read_spef $out/${design}_$corner.spef

@@ -1,12 +1,17 @@
-# cells, memories and hardened blocks at one corner
-proc read_corner_libraries {corner {extra_macros {}}} {
+# a timing model's name, which keeps no mode for func
+proc model_name {design mode corner} {
+  expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}
+}
+
+# cells, memories and hardened blocks at one corner, the blocks by their models of the mode
+proc read_corner_libraries {corner {extra_macros {}} {mode func}} {
   global cell_lib sram_dir macro_corner macros blocks block_view_dir
   read_liberty $cell_lib($corner)
   foreach macro [concat $macros $extra_macros] {
     read_liberty $sram_dir/lib/${macro}_$macro_corner($corner).lib
   }
   if {[info exists blocks]} {
-    foreach name $blocks { read_liberty $block_view_dir/${name}_$corner.lib }
+    foreach name $blocks { read_liberty $block_view_dir/[model_name $name $mode $corner].lib }
   }
 }
 
