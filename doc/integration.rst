@@ -54,7 +54,7 @@ stage makes any more are removed.
      - the map table of the memories and clock cells of both kits, a copy of
        ``doc/memory_map.rst``
    * - ``MANIFEST.csv``
-     - file, target, commit, SHA-256 and bytes of each view
+     - release, file, target, commit, SHA-256 and bytes of each view
 
 The corners are slow_1p08V_125C (``slow``), typ_1p20V_25C (``typ``) and
 fast_1p32V_m40C (``fast``). The parasitics come from one nominal extraction

@@ -5,6 +5,8 @@ endif
 
 # hand-off views of both levels, from the layouts that sign-off judged
 HANDOFF_DIR ?= build/handoff
+HANDOFF_CONFIGS ?= eco/signoff
+HANDOFF_REPORTS ?= build/signoff/eco
 HANDOFF_THREADS ?= 4
 handoff_work := $(HANDOFF_DIR)/work
 handoff_levels := dsr_lane isabela_dsr
@@ -14,6 +16,15 @@ handoff_python := python3
 handoff_blocks_isabela_dsr := dsr_lane
 handoff_parent_dsr_lane := isabela_dsr
 handoff_block_dir := $(HANDOFF_DIR)/$(handoff_blocks_isabela_dsr)
+
+# the release is known by the folder of its sign-off configurations, and each has its own sky130 reference
+handoff_release_signoff := 1.0
+handoff_release_eco/signoff := 1.1
+HANDOFF_RELEASE ?= $(handoff_release_$(patsubst %/,%,$(HANDOFF_CONFIGS)))
+handoff_sky130_dir_1.0 = $(SKY130_REFERENCE_DIR)
+handoff_sky130_target_1.0 := sky130-reference
+handoff_sky130_dir_1.1 := build/eco/sky130_reference
+handoff_sky130_target_1.1 := sky130-reference-eco
 
 # The SPEF comes from OpenROAD's extractor, as in sign-off, because the router's own reads about 3% more wire
 # capacitance on these layouts, which moved the top's port slacks by 55 ps.
@@ -61,13 +72,14 @@ endef
 
 .PHONY: handoff handoff-hashes handoff-bad
 handoff-hashes:
+	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: no release is known by $(HANDOFF_CONFIGS), so set HANDOFF_RELEASE" >&2; exit 1; }
 
 # one level's layout, abstract, netlists and extraction
 define handoff_level
-handoff_gds_$(1) := $$(shell $(handoff_python) flow/handoff/signoff_files.py signoff/$(1).toml gds)
-handoff_def_$(1) := $$(shell $(handoff_python) flow/handoff/signoff_files.py signoff/$(1).toml def)
+handoff_gds_$(1) := $$(shell $(handoff_python) flow/handoff/signoff_files.py $(HANDOFF_CONFIGS)/$(1).toml gds)
+handoff_def_$(1) := $$(shell $(handoff_python) flow/handoff/signoff_files.py $(HANDOFF_CONFIGS)/$(1).toml def)
 handoff_db_$(1) = $$(basename $$(handoff_def_$(1))).odb
-handoff_lef_source_$(1) := $$(if $$(handoff_parent_$(1)),$$(shell $(handoff_python) flow/handoff/signoff_files.py signoff/$$(handoff_parent_$(1)).toml $(1).lef))
+handoff_lef_source_$(1) := $$(if $$(handoff_parent_$(1)),$$(shell $(handoff_python) flow/handoff/signoff_files.py $(HANDOFF_CONFIGS)/$$(handoff_parent_$(1)).toml $(1).lef))
 handoff_block_lefs_$(1) := $$(foreach block,$$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$$(block)/$$(block).lef)
 handoff_spefs_$(1) := $$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$$(corner).spef)
 handoff_views_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v \
@@ -76,14 +88,14 @@ handoff_views_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef 
 
 # the GDS exactly as sign-off read it
 $(handoff_work)/$(1)/gds.hash: handoff-hashes
-	@test -n "$$(handoff_gds_$(1))" || { echo "handoff: signoff/$(1).toml names no GDS" >&2; exit 1; }
+	@test -n "$$(handoff_gds_$(1))" || { echo "handoff: $(HANDOFF_CONFIGS)/$(1).toml names no GDS" >&2; exit 1; }
 	$$(call handoff_hash,$$(handoff_gds_$(1)),)
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(handoff_work)/$(1)/gds.hash
 	$$(call handoff_stage,$(1),gds,cp $$(handoff_gds_$(1)) $$@,$$@)
 
 $(handoff_work)/$(1)/netlist.hash: handoff-hashes
-	@test -n "$$(handoff_def_$(1))" || { echo "handoff: signoff/$(1).toml names no DEF" >&2; exit 1; }
+	@test -n "$$(handoff_def_$(1))" || { echo "handoff: $(HANDOFF_CONFIGS)/$(1).toml names no DEF" >&2; exit 1; }
 	$$(call handoff_hash,$$(handoff_db_$(1)) flow/handoff/netlist.tcl,$(ROUTER_VERSION))
 
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v &: $(handoff_work)/$(1)/netlist.hash
@@ -91,7 +103,7 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v &: $(handoff_work)/$(1)
 
 # a block's abstract is the one its parent was built and signed off with, the top's own is written here
 $(handoff_work)/$(1)/abstract.hash: handoff-hashes
-	@test -n "$$(handoff_def_$(1))" || { echo "handoff: signoff/$(1).toml names no DEF" >&2; exit 1; }
+	@test -n "$$(handoff_def_$(1))" || { echo "handoff: $(HANDOFF_CONFIGS)/$(1).toml names no DEF" >&2; exit 1; }
 	$$(call handoff_hash,$$(or $$(handoff_lef_source_$(1)),$$(handoff_db_$(1)) flow/handoff/abstract.tcl),$(ROUTER_VERSION))
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(handoff_work)/$(1)/abstract.hash
@@ -139,14 +151,15 @@ $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corn
 $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-# the sky130 reference and the map table
-handoff_sky130 = $(SKY130_REFERENCE_DIR)/$(SKY130_REFERENCE_TOP).v $(addprefix $(SKY130_REFERENCE_DIR)/,synth_results.txt synth_cells.txt synth_paths.txt)
+# the release's sky130 reference and the map table
+handoff_sky130_dir = $(handoff_sky130_dir_$(HANDOFF_RELEASE))
+handoff_sky130 = $(handoff_sky130_dir)/$(SKY130_REFERENCE_TOP).v $(addprefix $(handoff_sky130_dir)/,synth_results.txt synth_cells.txt synth_paths.txt)
 handoff_reference := $(HANDOFF_DIR)/sky130_reference
 handoff_shared := $(handoff_reference)/isabela_dsr.v $(addprefix $(handoff_reference)/,synth_results.txt synth_cells.txt synth_paths.txt) \
   $(HANDOFF_DIR)/memory_map.rst
 
-$(handoff_work)/shared.hash: sky130-reference handoff-hashes
-	$(call handoff_hash,$(handoff_sky130) doc/memory_map.rst,)
+$(handoff_work)/shared.hash: $(handoff_sky130_target_$(HANDOFF_RELEASE)) handoff-hashes
+	$(call handoff_hash,$(handoff_sky130) doc/memory_map.rst,$(HANDOFF_RELEASE))
 
 $(handoff_shared) &: $(handoff_work)/shared.hash
 	$(call handoff_stage,shared,copy,mkdir -p $(handoff_reference) && cp $(handoff_sky130) $(handoff_reference)/ \
@@ -163,12 +176,12 @@ handoff_same_$(1) = $$(handoff_gds_$(1)) $(HANDOFF_DIR)/$(1)/$(1).gds $$(handoff
   $$(foreach block,$$(handoff_blocks_$(1)),$$(handoff_lef_source_$$(block)) $(HANDOFF_DIR)/$$(block)/$$(block).lef)
 
 $(handoff_work)/$(1)/signoff.hash: $(HANDOFF_DIR)/$(1)/$(1).gds $$(handoff_spefs_$(1)) $$(handoff_block_lefs_$(1)) handoff-hashes
-	@test -f build/signoff/$(1)/report.json || { echo "handoff $(1): no sign-off report build/signoff/$(1)/report.json" >&2; exit 1; }
-	$$(call handoff_hash,$$(sort $$(handoff_same_$(1))) $$(handoff_spefs_$(1)) build/signoff/$(1)/report.json checks/handoff_signoff.tcl,)
+	@test -f $(HANDOFF_REPORTS)/$(1)/report.json || { echo "handoff $(1): no sign-off report $(HANDOFF_REPORTS)/$(1)/report.json" >&2; exit 1; }
+	$$(call handoff_hash,$$(sort $$(handoff_same_$(1))) $$(handoff_spefs_$(1)) $(HANDOFF_REPORTS)/$(1)/report.json checks/handoff_signoff.tcl,)
 
 $(handoff_work)/$(1)/signoff.txt: $(handoff_work)/$(1)/signoff.hash
 	@echo "handoff $(1) against sign-off"
-	@tclsh checks/handoff_signoff.tcl build/signoff/$(1)/report.json --same $$(handoff_same_$(1)) --spef $$(handoff_spefs_$(1)) \
+	@tclsh checks/handoff_signoff.tcl $(HANDOFF_REPORTS)/$(1)/report.json --same $$(handoff_same_$(1)) --spef $$(handoff_spefs_$(1)) \
 	  > $$@.new 2>&1; status=$$$$?; grep -E '^(PASS|FAIL)' $$@.new; \
 	  test $$$$status -eq 0 && grep -q '^CHECK DONE 0 failed' $$@.new && mv $$@.new $$@
 endef
@@ -238,15 +251,15 @@ $(handoff_work)/isabela_dsr/model_check.txt: $(handoff_work)/isabela_dsr/model_c
 	tclsh checks/handoff_compare.tcl $(HANDOFF_MODEL_TOLERANCE_PS) $$pairs > $@.new 2>&1; status=$$?; cat $@.new; \
 	test $$status -eq 0 && grep -q '^CHECK DONE 0 failed' $@.new && mv $@.new $@
 
-# manifest of every view with the target and commit that made it
+# manifest of every view of the release with the target and commit that made it
 handoff_all_views := $(foreach level,$(handoff_levels),$(handoff_views_$(level))) $(handoff_shared)
 handoff_all_checks := $(foreach level,$(handoff_levels),$(handoff_work)/$(level)/readback.txt $(handoff_work)/$(level)/signoff.txt) \
   $(handoff_work)/isabela_dsr/model_check.txt
 
 handoff: $(handoff_all_views) $(handoff_all_checks)
-	@$(handoff_python) flow/handoff/manifest.py --root $(HANDOFF_DIR) --records $(handoff_work)/records \
+	@$(handoff_python) flow/handoff/manifest.py --release $(HANDOFF_RELEASE) --root $(HANDOFF_DIR) --records $(handoff_work)/records \
 	  --out $(HANDOFF_DIR)/MANIFEST.csv $(handoff_all_views)
-	@echo "hand-off views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.csv"
+	@echo "hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.csv"
 
 # each check must fail on views with faults put in by hand
 handoff_cases := tests/cases/handoff_readback
@@ -299,6 +312,6 @@ handoff-bad: $(handoff_all_views) $(handoff_work)/isabela_dsr/model_check.txt
 	    > $(handoff_bad)/model_$${mode}_slow.log && tclsh checks/handoff_compare.tcl $(HANDOFF_MODEL_TOLERANCE_PS) $$mode slow \
 	    $(handoff_work)/isabela_dsr/model_check/flat_$${mode}_slow.txt $(handoff_bad)/model_$${mode}_slow.txt); \
 	done; \
-	$(call handoff_expect,swapped_gds,^FAIL signoff:$(notdir $(handoff_gds_isabela_dsr)),tclsh checks/handoff_signoff.tcl build/signoff/isabela_dsr/report.json \
+	$(call handoff_expect,swapped_gds,^FAIL signoff:$(notdir $(handoff_gds_isabela_dsr)),tclsh checks/handoff_signoff.tcl $(HANDOFF_REPORTS)/isabela_dsr/report.json \
 	  --same $(handoff_gds_isabela_dsr) $(HANDOFF_DIR)/dsr_lane/dsr_lane.gds --spef $(handoff_spefs_isabela_dsr)); \
 	test $$missed -eq 0
