@@ -69,5 +69,5 @@ reason = "no lane parameter uses configuration bits 31:24, which the top drives 
 [frozen]
 start = "$build/dsr_lane/final.def"
 keep = ["logic", "placement", "pins", "outline", "clock_tree"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells (spare_*) are added in release 1.1 with tied inputs and open outputs, and the fillers (FILLER_*) on their sites give way to them"
+except = ["spare_*_dfrbp_*"]
+reason = "release 1.1 adds two spare groups a unit on sites that only fillers held; their flops (spare_*_dfrbp_*) are new registers with clock, data and reset tied low, and no release 1.0 cell moves or changes"

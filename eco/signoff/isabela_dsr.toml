@@ -78,5 +78,5 @@ reason = "no register has a writable field above bit 23"
 [frozen]
 start = "$build/isabela_dsr/final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells (spare_*) are added in release 1.1 with tied inputs and open outputs, and the fillers (FILLER_*) on their sites and on those of the revision patch give way to them"
+except = ["spare_*_dfrbp_*"]
+reason = "release 1.1 adds the revision patch and one spare group at each of five places on sites that only fillers held; the spare flops (spare_*_dfrbp_*) are new registers with clock, data and reset tied low, and no release 1.0 cell moves"
