@@ -10,7 +10,7 @@ endif
 ECO_LANE_BUILD ?= build/eco/dsr_lane
 ECO_TOP_BUILD ?= build/eco/isabela_dsr
 ECO_SIGNOFF ?= build/signoff/eco
-ECO_CHECKS_BUILD ?= build/own_checks_eco
+ECO_OWN_CHECKS ?= build/own_checks_eco
 
 # 1.1 sources: release 1.0's with the register file replaced and the revision wrapper added
 eco_json := eco/design.json
@@ -36,7 +36,7 @@ sky130-reference-eco:
 	@$(MAKE) --no-print-directory sky130-reference SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)"
 
 # sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
-eco_check_vars := CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECK_RTL="$(eco_rtl)" \
+eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) CHECK_RTL="$(eco_rtl)" \
   CHECK_TOP_SYNTH=$(ECO_TOP_BUILD)/synth.v CHECK_TOP_ROUTED=$(ECO_TOP_BUILD)/final.v \
   CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
   CHECK_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt CHECK_LANE_CHAINS=$(LANE_BUILD)/scan_chains.txt \
@@ -44,7 +44,11 @@ eco_check_vars := CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECK_RTL="$(eco_rtl)" \
   CHECK_TOP_SPEF=$(ECO_TOP_BUILD)/final.spef CHECK_LANE_SPEF=$(ECO_LANE_BUILD)/final.spef \
   CHECK_LANE_FILLED_GDS=$(ECO_LANE_BUILD)/filled.gds CHECK_TOP_FILLED_GDS=$(ECO_TOP_BUILD)/filled.gds \
   CHECK_TOP_VIEWS=$(ECO_TOP_BUILD)/views \
-  SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)"
+  SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)" \
+  PORT_NETS_BUILD=$(ECO_TOP_BUILD) PORT_NETS_RUN=$(TOP_BUILD) PORT_NETS_OUT=$(ECO_OWN_CHECKS)/port_nets
+
+# the checks that 1.1 adds to 1.0's
+eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad port-nets port-nets-bad
 
 .PHONY: signoff-eco-lane signoff-eco-top own-checks-eco
 
