@@ -7,7 +7,9 @@ with a failing case, the change that was made to the plan, and the test or
 run that covers it. Rows R-1 to R-3 come from a second review of the plan,
 made after the first RTL was written, and cover changes to the architecture
 (stacks and ``pix_close``). Row R-4 comes from the formal check of the
-one-close bound and changes the framing rule after a close. The run that gives a figure is named in
+one-close bound and changes the framing rule after a close. Rows DR-12 to
+DR-15 come from the review of the release 1.1 plan (revision register and
+spare cells by a functional ECO). The run that gives a figure is named in
 ``runs/README.rst``.
 
 .. list-table::
@@ -183,3 +185,43 @@ one-close bound and changes the framing rule after a close. The run that gives a
      - testbench run ``two_closes``; assertion ``one_close_pending`` in
        every RTL run; formal proof for lanes 0 to 2, undecided for lane 3
        (``model_check.rst``, M-5)
+   * - DR-12
+     - The ECO's base was to be rebuilt from a worktree of the release 1.0
+       commit. A depth-1 clone or an exported tree lacks that commit, and
+       after ``rm -rf build`` git refuses the still-registered worktree, so
+       neither level gets a base. Editing 1.0's sources in place would also
+       leave 1.0 unbuildable from the checkout.
+     - high
+     - 1.0's sources stay as released and build from the checkout alone. The
+       1.1 changes stand in ``eco/`` as whole files that replace or add to
+       1.0's, with the ECO scripts and each level's 1.1 sign-off
+       configuration.
+     - ``make signoff`` of 1.1 from a ``git clone --depth 1``, which builds
+       the 1.0 base in the same tree; ``make signoff-1.0`` from the same
+       checkout (``runs/release_1.1.rst``)
+   * - DR-13
+     - With 1.0 as the base of every later change, a metal-only 1.2 would
+       redo the 1.1 ECO, and nothing would show that the rebuilt spare and
+       tie cells sit where the 1.1 masks have them.
+     - high
+     - Each release starts from the release before it. The 1.1 release
+       record holds a checksum of each base layer (up to the contacts) of
+       both levels' GDS, and a rebuild compares them.
+     - own checks ``base-layers`` (in the 1.1 release run) and
+       ``base-layers-bad`` (one cell moved by one site)
+   * - DR-14
+     - An IHP layout of release 1.0 reads 0 at address 0x04, which
+       ``REVISION`` defines as the sky130 part.
+     - medium
+     - Release 1.1 replaces 1.0 for any IHP mask set, and the interface
+       states that a 1.0 layout reads 0.
+     - ``interface.rst`` (registers) and the README's release notes
+   * - DR-15
+     - The ECO's legalization and its hold repair in ``shift`` (aimed at
+       0.05 ns, above the top's 0.037 ns in run T5) can move placed cells,
+       which fails the frozen placement.
+     - medium
+     - Every placed 1.0 cell is fixed and kept from resizing during the ECO,
+       and only new cells and the buffers that repair adds are placed, on
+       sites that only fillers held.
+     - ``[frozen]`` placement at both levels, cells moved 0 in runs L6 and T6
