@@ -214,7 +214,8 @@ check_top_sdc = constraints/isabela_dsr
 
 # $(call check_parasitics,DESIGN,DEF,SPEF) gives sign-off's extraction, a folder with one SPEF a corner, where
 # sign-off's copy of the layout equals DEF, else the flow's SPEF for every corner
-check_parasitics = $(if $(shell cmp -s build/signoff/$(1)/layout/final.def $(2) && echo same),build/signoff/$(1)/parasitics,$(3))
+CHECK_SIGNOFF ?= build/signoff
+check_parasitics = $(if $(shell cmp -s $(CHECK_SIGNOFF)/$(1)/layout/final.def $(2) && echo same),$(CHECK_SIGNOFF)/$(1)/parasitics,$(3))
 check_top_parasitics = $(call check_parasitics,isabela_dsr,$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF))
 check_lane_parasitics = $(call check_parasitics,dsr_lane,$(CHECK_LANE_DEF),$(CHECK_LANE_SPEF))
 
