@@ -29,7 +29,7 @@ define signoff_judge
 	  || { echo "signoff $(1) $(2): exit $$status, $$bad checks or verdicts short of a pass, see $(3).log" >&2; exit 1; }
 endef
 
-.PHONY: function-top function-lane check-placed-lane check-placed-lane-bad early-lane early-top early-top-database ci
+.PHONY: function-top function-lane function-top-eco function-lane-eco check-placed-lane check-placed-lane-bad early-lane early-top early-top-database ci
 
 # functional checks on each level
 function-top:
@@ -39,6 +39,13 @@ function-top:
 # left to function-top rather than repeated here.
 function-lane:
 	$(call signoff_judge,signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane)
+
+# release 1.1's sources; 1.0's keep their bench but leave mutants and coverage to 1.1's
+function-top-eco:
+	$(call signoff_judge,eco/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_eco)
+
+function-lane-eco:
+	$(call signoff_judge,eco/signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane_eco)
 
 # placed lane: endpoints, constraint names, macros and supplies
 placed_checks = $(lane_env) $(ROUTER_RUN) flow/common/placed_checks.tcl
@@ -91,9 +98,10 @@ early-top-database:
 	$(call signoff_judge,signoff/isabela_dsr.toml,--early $(EARLY_TOP_DATABASE),$(CI_BUILD)/signoff/early_top)
 
 # every step runs, each in its own make, and any failure fails ci
-ci_steps := function-top function-lane place-lane check-lane check-lane-bad check-placed-lane \
-  check-placed-lane-bad equivalence-lane early-lane early-top
-ci_make = $(MAKE) --no-print-directory CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane \
+ci_steps := function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad function-top function-lane \
+  place-lane check-lane check-lane-bad check-placed-lane check-placed-lane-bad equivalence-lane early-lane early-top
+ci_1_0_steps := function-top function-lane
+ci_make = $(MAKE) --no-print-directory CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 \
   TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb \
   SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIVALENCE_THREADS=$(CI_THREADS)
 
@@ -103,7 +111,7 @@ ci:
 	@for step in $(ci_steps); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s.%N); \
-	  $(ci_make) $$step; status=$$?; \
+	  $(ci_make) $$step $$(case " $(ci_1_0_steps) " in *" $$step "*) echo CI_MUTANTS= CI_COVERAGE= ;; esac); status=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
 	  result=PASS; test $$status -eq 0 || result=FAIL; \
 	  printf '%-24s %-6s %8s\n' $$step $$result $$seconds >> $(CI_BUILD)/ci/summary.txt; \

@@ -48,7 +48,8 @@ eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) CHECK_SIGNOFF=$(ECO_SIGNOFF) CH
   PORT_NETS_BUILD=$(ECO_TOP_BUILD) PORT_NETS_RUN=$(TOP_BUILD) PORT_NETS_OUT=$(ECO_OWN_CHECKS)/port_nets
 
 # the checks that 1.1 adds to 1.0's
-eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad port-nets port-nets-bad
+eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad port-nets port-nets-bad \
+  bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad
 
 .PHONY: signoff-eco-lane signoff-eco-top own-checks-eco
 
