@@ -13,8 +13,8 @@ Delivered views
 ---------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``. They
-are made from the layouts that sign-off judged, the files named in
-``signoff/dsr_lane.toml`` and ``signoff/isabela_dsr.toml``. Each file is
+are made from the layouts of release 1.1 that sign-off judged, the files named
+in ``eco/signoff/dsr_lane.toml`` and ``eco/signoff/isabela_dsr.toml``. Each file is
 listed in ``build/handoff/MANIFEST.csv`` with the target that made it, the
 commit, its SHA-256 and its size, and files of an earlier hand-off that no
 stage makes any more are removed.
@@ -60,16 +60,17 @@ The corners are slow_1p08V_125C (``slow``), typ_1p20V_25C (``typ``) and
 fast_1p32V_m40C (``fast``). The parasitics come from one nominal extraction
 of the routed DEF with OpenROAD's extractor, with all capacitances scaled by
 1.12 at the slow corner, 1.00 at the typical and 0.88 at the fast one, as in
-sign-off. The timing models are written from each level's ``func.sdc`` less
-its ``set_driving_cell`` line, which would otherwise count the port driver
-into every arc.
+sign-off. The timing models are written from each level's ``func.sdc`` and
+``shift.sdc`` less the ``set_driving_cell`` line, which would otherwise count
+the port driver into every arc, one session for each mode and corner.
 
 Before it writes the manifest, ``make handoff`` checks each level against its
 sign-off report. The report must say PASS, the GDS and DEF must be the files
 that sign-off read, and the wire capacitance of each SPEF must lie within
 0.1% of sign-off's at that corner. All views are then read back in fresh
-sessions of the router and of OpenSTA, and the top's timing model must agree
-with flat timing of both levels at the top's ports within 20 ps.
+sessions of the router and of OpenSTA, and the top's timing models of both
+modes must agree with flat timing of both levels at the top's ports within
+20 ps.
 ``make handoff-bad`` shows each of these checks failing on views with faults
 from ``tests/cases/handoff_readback/``.
 
@@ -520,6 +521,87 @@ fill outside the outline.
 Every density rule of the kit passes on both levels. The top's densities,
 listed under Figures, are those of the whole block with the four lanes
 merged.
+
+Revision register and spare cells
+---------------------------------
+
+From release 1.1 the word at register address 0x04 is ``REVISION``
+(``interface.rst``). Its ``KIT`` field reads 1 and its ``METAL`` field 0. Each
+of the field's eight bits comes from a pair of tie cells of its own, an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` named
+``u_register_file.u_revision_code.u_<field><bit>_high`` and ``_low``, placed
+in the south channel beside the read-data flops. The bit's net
+``u_register_file.revision_kit[i]`` or ``revision_metal[i]`` is joined to one
+cell of the pair, and the other cell's output is left open. A metal-only
+change raises ``METAL`` by moving the bits' nets to the other cells of their
+pairs, in the same release as the fix itself, so that software can tell the
+layouts apart. The own check ``revision-ties`` reads the field from the routed
+DEF and compares it with the release's value.
+
+A layout of release 1.0 reads 0 at 0x04, the value of the sky130 part, so
+release 1.1 replaces 1.0 for any IHP mask set.
+
+Both levels carry spare cells for metal-only fixes. They are the only cells
+without a function: each group has two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1`` and two ``sg13g2_dfrbp_1``, with
+every input, clock and reset pin tied low by four ``sg13g2_tielo`` of the
+group and every output open. The flops are held in reset, so their state is
+known and they stay off the clock trees and scan chains. Instances are named
+``spare_<unit>_<group>_<cell>``. A fix joins the cells it needs with new metal
+and moves their inputs from the tie cells to its own nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - placed at the centre of
+     - cells in (um)
+   * - lane
+     - ``spare_plane_writer_0``, ``_1``
+     - ``u_plane_writer``
+     - x 746 to 828, y 329 to 412
+   * - lane
+     - ``spare_walker_0``, ``_1``
+     - ``u_walker``
+     - x 1,199 to 1,323, y 450 to 533
+   * - lane
+     - ``spare_gather_scheduler_0``, ``_1``
+     - ``u_gather_scheduler``
+     - x 1,067 to 1,115, y 491 to 541
+   * - lane
+     - ``spare_tap_aligner_0``, ``_1``
+     - ``u_tap_aligner``
+     - x 738 to 805, y 480 to 582
+   * - lane
+     - ``spare_interpolator_0``, ``_1``
+     - ``u_interpolator``
+     - x 359 to 400, y 480 to 552
+   * - top
+     - ``spare_camera_0``
+     - the camera input register
+     - x 180 to 196, y 1,198 to 1,210
+   * - top
+     - ``spare_fifo_west_0``
+     - the FIFO stack of lanes 0 and 1
+     - x 1,340 to 1,377, y 1,138 to 1,172
+   * - top
+     - ``spare_fifo_east_0``
+     - the FIFO stack of lanes 2 and 3
+     - x 2,791 to 2,805, y 1,108 to 1,221
+   * - top
+     - ``spare_registers_0``
+     - the register file and geometry set-up
+     - x 1,503 to 1,534, y 1,074 to 1,115
+   * - top
+     - ``spare_output_0``
+     - the output register
+     - x 2,855 to 2,890, y 1,153 to 1,176
+
+Coordinates are the cells' lower left corners in each level's own outline.
+The centre of the east FIFO stack lies on a FIFO macro, so its group stands on
+the nearest free sites east of it.
 
 sky130 reference
 ----------------

@@ -411,7 +411,7 @@ Top
        in the same cycle
    * - register file
      - ``reg_clk`` front end, four-phase crossing into ``clk``, control,
-       status, geometry and counter registers in ``clk``
+       status, revision, geometry and counter registers in ``clk``
    * - voxel alignment
      - four FIFOs, each read ahead into a two-entry stage, popped together on
        registered levels, output register at the east edge, credit towards
@@ -483,3 +483,22 @@ scanned (the SRAMs are not): two chains per lane on ``scan_in[2l+1:2l]`` and
 flops after the floorplan and stitched by location after the first placement.
 The SRAMs' BIST ports are tied inactive, because the sky130 part has no
 memory BIST and its test program stays.
+
+From release 1.1 both levels also hold spare cells for metal-only fixes
+(``integration.rst``). They are outside the RTL and the scan chains, with
+every input tied low and every output open, and their flops are held in
+reset.
+
+Revision
+--------
+
+``REVISION`` (register 0x04, from release 1.1) gives the kit in ``KIT`` (0
+for sky130, 1 for IHP SG13G2) and the metal revision in ``METAL`` (0 in
+release 1.1). The field comes from the ``revision_code`` wrapper of each kit
+and passes through the same read mux and read register as every other
+address, so it reads correctly in the first access after any reset. On IHP
+every field bit has a tie-high and a tie-low cell of its own, and a
+metal-only change raises ``METAL`` by moving bits from one cell to the other.
+The sky130 wrapper drives 0, which is what the sky130 part in production
+reads at this address. Nothing else of the register map, the voxel stream or
+the latency changes from release 1.0.
