@@ -12,14 +12,66 @@ flat across both levels in OpenSTA, the kit's TopMetal2 rule TM2.bR on the
 top's GDS in KLayout, the top's floorplan targets in OpenROAD, and the
 antenna rules and the metal fill rules on the GDS of both levels in KLayout.
 
+Release 1.1 adds three checks of its layouts and one of its testbench.
+``revision-ties`` reads the ``REVISION`` field from its tie cells in the
+routed top, ``base-layers`` compares the layers below Metal1 of both levels
+with the release's record, and ``port-nets`` reports on the register port's
+nets and the channel they cross. ``bench-eco-sky130`` runs the 1.1
+testbench on the sky130 RTL.
+
 ``make own-checks`` runs every check and every bad input, each in its own
 make, prints one line a target with its time and ends with the number of
 targets passed and failed. A simulation passes when the simulator exits
 with 0, its log holds ``CHECK DONE`` and no line begins with ``CHECK FAIL``.
 A layout check passes when its script exits with 0 and prints its closing
 line with no item failed. A missing netlist, chain list, layout, view or tool,
-a script error and a time-out fail the target that needs it. Output goes to
-``build/own_checks/``.
+a script error and a time-out fail the target that needs it.
+
+``make signoff-1.0`` signs off release 1.0 and then runs ``make own-checks`` on
+its layouts, with output in ``build/own_checks/``. ``make signoff`` signs off
+release 1.1 and then runs ``make own-checks-eco``. That target synthesizes the
+1.1 RTL as the reference netlist and runs every check of release 1.0 on the 1.1
+layouts, followed by the checks and bad inputs of release 1.1. Its summary,
+the output of 1.0's checks and that of ``port-nets`` go to
+``build/own_checks_eco/``, while ``revision-ties`` and ``base-layers`` write to
+``build/checks11/`` and the benches to ``build/tb11/``.
+
+The paths named in the sections on 1.0's checks are those of release 1.0.
+Release 1.1 reads these in their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - release 1.0
+     - release 1.1
+   * - RTL
+     - ``design.json``
+     - ``eco/design.json``
+   * - top, synthesized netlist
+     - ``build/isabela_dsr/synth.v``
+     - ``build/eco/isabela_dsr/synth.v``, the 1.1 RTL synthesized as
+       sign-off's reference, since the layout was patched rather than
+       synthesized
+   * - top, routed netlist, DEF, SPEF, filled GDS and lane views
+     - ``build/isabela_dsr/``
+     - ``build/eco/isabela_dsr/``
+   * - lane, synthesized netlist
+     - ``build/dsr_lane/synth.v``
+     - the same, as the lane's RTL is unchanged
+   * - lane, routed netlist, DEF, SPEF and filled GDS
+     - ``build/dsr_lane/``
+     - ``build/eco/dsr_lane/``
+   * - scan chain lists and the top's ``placed.def``
+     - ``build/isabela_dsr/``, ``build/dsr_lane/``
+     - the same, as the spare flops stay off the chains
+   * - sky130 reference
+     - ``build/sky130_reference/``
+     - ``build/eco/sky130_reference/``, from the 1.1 RTL with the sky130
+       wrappers
+   * - sign-off runs (``CHECK_SIGNOFF``)
+     - ``build/signoff/``
+     - ``build/signoff/eco/``
 
 Workload harness
 ----------------
@@ -363,9 +415,9 @@ lower metals were etched before it was joined. The strict copy counts each
 layer's area toward the ratio until a driver or diode is joined on that
 layer, and holds every net to the limits without a diode (Ant.b, 200 for the
 cumulative metal, and Ant.d, 20 for the cumulative vias). It is made at run
-time as ``build/own_checks/antenna/strict.drc`` from the kit's
-``antenna.drc`` with ``checks/antenna_strict.sed``, and ``script_dir`` is
-pointed back at the kit for the rule values. The target fails unless exactly
+time as ``antenna/strict.drc`` in the release's output folder from the
+kit's ``antenna.drc`` with ``checks/antenna_strict.sed``, and ``script_dir``
+is pointed back at the kit for the rule values. The target fails unless exactly
 four lines changed. The kit's own deck passes the bad input
 ``antenna_fault``, whose driver joins the gate only on Metal3, and the strict
 copy marks it.
@@ -433,7 +485,7 @@ The ``.a`` rules limit the width of a fill tile (5.0 um on Metal1 to Metal5,
 10.0 um on TopMetal1 and TopMetal2). The runner splits the tables over
 separate KLayout processes (``--mp=4``) with four threads each
 (``CHECK_THREADS``) and merges their reports into
-``build/own_checks/fill_flat/NAME/filled_TOP_full.lyrdb``.
+``fill_flat/NAME/filled_TOP_full.lyrdb`` in the release's output folder.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +516,162 @@ without the runner's closing line of run time, a table that raised an
 exception, a missing or unreadable report, a report of another cell, a
 marker that cannot be read and a report that lacks any of the 14 rules.
 
+Revision ties
+-------------
+
+``make revision-ties`` reads the ``REVISION`` field of release 1.1 from the
+routed top's DEF (``build/eco/isabela_dsr/final.def``, or
+``REVISION_TIES_DEF``) with ``checks/revision_ties.py``. Bit i of ``KIT``
+reaches the read data through ``u_register_file.revision_read_<i>`` and bit i
+of ``METAL`` through ``revision_read_<8+i>``, each an ``sg13g2_a21o_1`` that
+takes the bit on its input A2. The bit's pair of tie cells is
+``u_register_file.u_revision_code.u_<field><i>_high`` (``sg13g2_tiehi``) and
+``_low`` (``sg13g2_tielo``), with ``kit`` or ``metal`` as the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - pair
+     - both cells of the bit's pair are in the DEF, of their masters, and
+       ``PLACED`` or ``FIXED``
+   * - read cell
+     - the read cell is in the DEF as an ``sg13g2_a21o_1`` and its A2 is on
+       exactly one net
+   * - tie
+     - that net reaches exactly one tie cell of the design, which is of the
+       bit's own pair and joined at its output (``L_HI`` or ``L_LO``)
+   * - other loads
+     - neither cell of the pair drives anything but the read cell. An
+       antenna diode (``sg13g2_antennanp``) on the net is noted, not failed.
+   * - ``KIT``, ``METAL``
+     - the field read from the tie cells, 1 for a tie-high and 0 for a
+       tie-low, equals ``REVISION_KIT`` (1) or ``REVISION_METAL`` (0)
+
+The check passes on exit 0 with the line ``PASS revision ties``. The log gives
+each bit's net, tie cell and value, and the word read and expected. A
+``COMPONENTS`` or ``NETS`` section that cannot be read statement by statement,
+or whose count differs from its header, fails the check. A later metal-only
+release runs it with ``REVISION_METAL`` set to the value it must read.
+
+Base layers
+-----------
+
+``make base-layers`` compares the base layers of both levels of release 1.1
+with the release record ``runs/base_layers.csv``, so that a rebuild, or a
+later release that changes only metal, can show that its base layers are
+those of 1.1. It reads ``build/eco/dsr_lane/filled.gds`` and
+``build/eco/isabela_dsr/filled.gds`` with ``checks/base_layers.py`` in
+KLayout's Python module. The base layers are those listed before Metal1 in
+the kit's KLayout layer properties (``sg13g2.lyp``).
+
+Each base layer, with its datatype, gets a SHA-256 built up the hierarchy. A
+cell's digest covers its own shapes on the layer, written as text, and for
+every placement of a subcell with shapes on the layer, the subcell's digest
+and the placement's transformation, all sorted. Arrays are listed element by
+element. Cell names are left out, so a renamed cell keeps its digest, while
+the same shapes in another hierarchy give another digest. The digest of the
+level's top cell is the layer's checksum.
+
+``make base-layers-record`` writes the record, which begins with a line
+naming its generator and the GDS it was made from. It holds one row for each
+level and layer, with the layer's name, its shapes counted flat and its
+checksum. Release 1.1's record holds five layers of each level: Activ,
+GatPoly, Cont, pSD and NWell.
+
+The check passes on exit 0 with the line ``PASS base layers``, when every
+layer of every level in the record is drawn with the recorded shape count and
+checksum, every base layer drawn is in the record, and every level of the
+record was given a layout. Layers above the base are named in a note and not
+compared. A GDS that cannot be read, lacks its top cell or uses a cell it
+does not define, a level that draws no base layer, and a record without its
+first line or header or with a row that cannot be read fail the check.
+
+Register port nets
+------------------
+
+``make port-nets`` writes a report on the nets of the register port's 77
+``reg_*`` ports and on the south channel between the two south lanes, which
+they cross. For release 1.1 it reads the top's ``final.def`` with the lane's
+abstract from ``build/eco/isabela_dsr/``, and the router's logs and the
+global router's congestion report of the 1.0 top that the ECO started from
+(``build/isabela_dsr/logs/groute.log``, ``route.log`` and ``eco_*.log``, and
+``reports/groute_congestion.rpt``). Run alone, it reads everything from
+``build/isabela_dsr/`` and writes to ``build/ports/``.
+
+OpenROAD runs ``flow/isabela_dsr/port_nets.tcl`` on the DEF with four
+threads for at most 600 s and writes the layout's figures to ``layout.txt``.
+``flow/isabela_dsr/route_log.py`` reads them with the logs and writes
+``port_nets.txt``, which names every input it read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+     - read from
+   * - nets
+     - each port net, and the net beyond its port buffer where there is one,
+       with its pins, its Manhattan length (the half-perimeter of the pins'
+       centres), its routed length on each layer and their ratio
+     - DEF
+   * - global route
+     - the last routing resources table and the final congestion table, and
+       the gcell edges over capacity in the channel's columns, with the
+       capacity and usage across the channel
+     - ``groute.log``, congestion report
+   * - tracks along the channel
+     - the vertical tracks of every routing layer from Metal2 up that keep
+       their spacing from both lane outlines, less the length that supply
+       shapes take, the wires crossing nine cuts along the channel, and the
+       cells placed in it
+     - DEF
+   * - detailed route
+     - every optimization iteration with its violations by type, the closing
+       count of each log, and the DEF's wire totals against each log's
+     - ``route.log``, ``eco_*.log``
+   * - conclusion
+     - whether the global router's overflow in the channel comes from its
+       capacity model or from crowding
+     - all of the above
+
+The report is not judged. The target fails only when it cannot read or parse
+its inputs: a missing file, a table or line that cannot be parsed (an
+iteration without its violation count, for example), a route log with no
+iteration, a count of ``reg_*`` ports other than 77, a layout without four
+lanes or a channel between the south lanes, a routing layer without tracks, a
+port without a net, a net of several pins without a routed wire, and no port
+net routed at all.
+
+Release 1.1 benches
+-------------------
+
+``make bench-eco-sky130`` runs the 1.1 testbench (``verification.rst``) in
+Verilator on the sky130 RTL, which is the RTL of ``eco/design.json`` with the
+sky130 wrappers of ``rtl/sky130/`` and ``eco/rtl/sky130/revision_code.sv`` in
+place of IHP's, with the kit's cell and SRAM models. It runs
+``+test=revision``, ``+test=registers`` and ``+test=resets``, each with
+``+kit=sky130``, so every ``REVISION`` read must give 0. A run passes as in
+``make bench``. The IHP RTL, which reads 1, is run by ``make bench-eco``.
+
+``make bench-eco-kit-bad`` and ``make bench-eco-revision-bad`` build the
+testbench on faulty inputs, listed under bad inputs below, and run
+``+test=revision``. Each run must print ``BENCH FAIL`` with a wrong
+``REVISION`` read.
+
 Bad inputs
 ----------
 
 ``make own-checks`` also runs one target for each check that must fail on
 the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
-``bad`` folder, and a target whose edit changes nothing fails.
+``bad`` folder, and a target whose edit changes nothing fails. The targets of
+release 1.1 run with ``make own-checks-eco``. ``base-layers-bad`` first writes
+a record of the built layouts in its own folder and compares the layouts with
+it, which must pass. It judges its cases against that record, so they do not
+depend on ``runs/base_layers.csv``. Each case of ``bench-eco-revision-bad``
+must change exactly one of ``eco/rtl/common/dsr_register_file.sv`` and
+``eco/rtl/ihp/revision_code.sv``, and is built on IHP.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +772,67 @@ the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
      - ``fill_flat/tm2_wire.py``
      - the layout with the wire and a limit of 5 s
      - time-out
+   * - ``revision-ties-bad``
+     - ``revision_ties/tie_block.def``
+     - a DEF of its own with the 16 tie cells, the eight read cells and
+       their nets for ``KIT`` 1 and ``METAL`` 0, beside two tie-high cells
+       that join no bit
+     - none, the check must pass it before the next case runs
+   * - ``revision-ties-bad``
+     - ``revision_ties/remove_pair.py``
+     - the routed top's DEF without the two cells of the pair of ``METAL``
+       bit 2 and their pins, the nets kept
+     - both cells of the pair missing
+   * - ``base-layers-bad``
+     - ``base_layers/move_instance.py``
+     - the lane's GDS with its lowest, then leftmost, logic cell that draws
+       Activ moved one site (0.48 um) east
+     - checksum of the lane's Activ
+   * - ``base-layers-bad``
+     - none
+     - the lane's GDS cut after its first 1,000,000 bytes
+     - the lane's GDS cannot be read
+   * - ``base-layers-bad``
+     - ``base_layers/missing_layer.sed``
+     - a record with a row of nSD copied from the lane's Activ
+     - nSD in the record but not drawn
+   * - ``base-layers-bad``
+     - none
+     - both layouts compared without the top's
+     - the top in the record but given no layout
+   * - ``port-nets-bad``
+     - ``port_nets/no_iterations.sed``
+     - the top's ``route.log`` without its lines that start an
+       optimization iteration
+     - an unparsed route log
+   * - ``port-nets-bad``
+     - ``port_nets/no_nets.sed``
+     - the top's DEF without its ``NETS`` section
+     - port nets without a routed wire
+   * - ``bench-eco-kit-bad``
+     - ``revision_kit/swapped_kits.txt``
+     - the sky130 build run as IHP, the default
+     - ``REVISION`` reads 0 where 1 is expected
+   * - ``bench-eco-kit-bad``
+     - ``revision_kit/swapped_kits.txt``
+     - the IHP build run with ``+kit=sky130``
+     - ``REVISION`` reads 1 where 0 is expected
+   * - ``bench-eco-revision-bad``
+     - ``revision_decode/address_compare.sed``
+     - ``REVISION`` decoded at 0x0C
+     - ``REVISION`` reads 0
+   * - ``bench-eco-revision-bad``
+     - ``revision_decode/field_placement.sed``
+     - ``KIT`` and ``METAL`` swapped in the read data
+     - ``REVISION`` reads 0x100
+   * - ``bench-eco-revision-bad``
+     - ``revision_decode/kit_value.sed``
+     - ``KIT`` bit 0 taken from its tie-low cell
+     - ``REVISION`` reads 0
+   * - ``bench-eco-revision-bad``
+     - ``revision_decode/metal_value.sed``
+     - ``METAL`` bit 0 taken from its tie-high cell
+     - ``REVISION`` reads 0x101
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +862,7 @@ the inputs in ``tests/cases/``. Each edit is made on a copy in the check's
 Last results
 ------------
 
-Run OC1 took its netlists from RTL equal to that of commit c559397. The top's
+Runs OC1 and OC2 were made on release 1.0. Run OC1 took its netlists from RTL equal to that of commit c559397. The top's
 synthesized netlist was built from the RTL of fc3e01f and the lane's from
 that of 6985500, which the later commits leave unchanged, and the routed
 top from that synthesized netlist. The sky130 reference was synthesized
@@ -790,3 +1053,18 @@ What the checks leave out
   not the density rules or any other table. TM2Fil.c and the other spacing
   rules measure fill beside drawn metal, so a fill tile that overlaps drawn
   metal gives no marker.
+* Revision ties: the DEF's connections, not the GDS. A bit's net is followed
+  from the read cell's input to the tie cells only, not on through the read
+  cell to the read-data flops. The RTL's decode of the field is left to the
+  benches.
+* Base layers: the layers below Metal1 alone. The checksum follows the
+  hierarchy, so a layout that draws the same shapes in other cells fails as
+  if it had changed.
+* Register port nets: a report, not a verdict, so it fails only on inputs it
+  cannot read. In release 1.1 the router's figures are those of the 1.0 run
+  that the ECO started from, while the layout figures come from the 1.1 DEF.
+  The ECO's own route logs are not read, so the DEF's wire totals need not
+  agree with any log.
+* Release 1.1 benches: the sky130 RTL in three runs only. The IHP RTL reads
+  0 in every bit of ``METAL`` and in bits 3 to 1 of ``KIT``, so a fault that
+  holds one of these bits at 0 reads the same there (``verification.rst``).

@@ -6,7 +6,9 @@ against a bit-exact reference model, ``tb/dsr_reference.sv``. Both were written
 from ``specification.rst`` and ``interface.rst`` alone and do not look inside
 the design. The design is placed once as ``dut`` with its default parameters.
 The testbench uses no DPI and writes no files, and every run ends with the
-line ``BENCH PASS`` or ``BENCH FAIL``.
+line ``BENCH PASS`` or ``BENCH FAIL``. Release 1.1 is verified by
+``eco/tb/isabela_dsr_tb.sv``, the same testbench with the ``REVISION``
+register added, as described under Release 1.1.
 
 Testbench
 ---------
@@ -249,6 +251,66 @@ row.
      - Framing
      - M-5
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``REVISION`` at register address 0x04 (``interface.rst``),
+whose ``KIT`` field reads 1 on IHP and whose whole word reads 0 on sky130.
+``METAL`` reads 0 on both. The 1.1 testbench is listed in ``eco/design.json``
+with the same reference model and the same twelve sign-off runs, because
+sign-off's design check allows at most twelve. ``+kit=sky130`` tells it that
+the design is built for sky130, IHP being the default, and any other kit fails
+the run.
+
+The register host reads ``REVISION`` in the first ``reg_clk`` cycle after
+every reset release, once both ``rst_n`` and ``reg_rst_n`` are high, ahead of
+any access that the test has queued. A core reset alone that ends while one of
+the test's accesses is in flight gets its read as soon as that access ends.
+The read leaves the read data and the word counts of the test's own accesses
+as they were. Each run prints how many releases and reads it saw, how many
+reads fell in the first cycle and how many a reset cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - every ``REVISION`` read after a reset release equals the kit's value
+     - Revision
+   * - every reset release is followed by a ``REVISION`` read, unless another
+       reset cut that read
+     - Revision, Resets
+
+The runs change as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - change in release 1.1
+   * - every run
+     - ``REVISION`` is read after every reset release, and every check of the
+       reset values includes it.
+   * - ``+test=registers``
+     - ``REVISION`` is written with all ones and with its complement and
+       must read back unchanged. It is read with ``test_mode`` 1 as well.
+       Address 0x04 leaves the list of unmapped addresses, and its one-bit
+       neighbours 0x24, 0x44 and 0x84 join 0x05, 0x06, 0x07 and 0x0C there,
+       all of which must read 0.
+   * - ``+test=resets``
+     - The checks that 1.0 makes on the first access after a core reset, a
+       port reset and both resets now fall on the second access, since the
+       ``REVISION`` read comes first.
+   * - ``+test=revision``
+     - A short run for the make targets, not one of the sign-off runs.
+       After start-up, ``REVISION``, ``ID`` and ``V_ROW_INC`` are read, and
+       0x05, 0x06, 0x07, 0x0C, 0x24, 0x44, 0x84 and 0xC4 must read 0. These
+       neighbours and ``REVISION`` are written with ones, ``REVISION`` also
+       with zeros, and all are read again. A core reset, a port reset and
+       both follow, each of the minimum length, and the run fails with
+       fewer than four ``REVISION`` reads.
+
 Open points of the specification
 --------------------------------
 
@@ -281,29 +343,40 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws the mutants and measures coverage over all runs
-together. With the runs above it gives these figures.
+together. With the runs above it gives these figures. Those of release 1.1
+are from the sign-off run of the 1.1 bench at commit ``d375d04``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - release 1.0
+     - release 1.1
      - bar
    * - mutants over all modules
+     - 27 of 30 caught
      - 27 of 30 caught
      - 26
    * - mutants in control logic
      - 18 of 20 caught
+     - 18 of 20 caught
      - 14
    * - lines
      - 697 of 702 (99.3%)
+     - 700 of 705 (99.3%)
      - 90%
    * - branches
      - 275 of 278 (98.9%)
+     - 276 of 279 (98.9%)
      - 90%
 
-Five mutants survive. None of them changes what the ports show under the
-rules of the specification.
+Sign-off drew no mutant in the ``REVISION`` code of release 1.1, in two
+draws. The decode is covered instead by the four faults of
+``bench-eco-revision-bad`` (``checks.rst``), each of which the revision run
+must catch.
+
+Five mutants survive, the same in both releases. None of them changes what
+the ports show under the rules of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +413,12 @@ Open misses
 No run above fails on the current design. Run ``two_closes`` failed on the
 RTL before commit ``b75b4ac`` (``model_check.rst``, M-5).
 
+In release 1.1, an RTL fault that changes only ``METAL``, or holds a bit of
+``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on IHP, because
+those bits are 0 there. It would show only at the first metal change. The
+own check ``revision-ties`` reads the tie connections of the layout, which
+covers the layout side but not a fault in the RTL's decode of those bits.
+
 Running
 -------
 
@@ -348,6 +427,14 @@ runs every run, and ``make bench-sim`` runs them in the simulator. Both print
 one line a run and end with the number of runs passed and failed. A run
 passes when it exits with 0, its last ``BENCH`` line is ``BENCH PASS`` and it
 printed no ``BENCH FAIL``. The commands of the simulator are in ``tools/``.
+
+``make bench-eco`` builds the 1.1 testbench in Verilator with the IHP RTL of
+``eco/design.json`` under ``build/tb11/ihp/`` and runs the twelve sign-off
+runs and ``+test=revision``. ``make bench-eco-sky130`` runs
+``+test=revision``, ``+test=registers`` and ``+test=resets`` with
+``+kit=sky130`` on the sky130 RTL under ``build/tb11/sky130/``. It is one of
+the own checks of release 1.1, with the bad inputs ``bench-eco-kit-bad`` and
+``bench-eco-revision-bad`` (``checks.rst``).
 
 ``make model-formal-bench-bad`` applies ``tests/cases/one_close/extra_close.sed``
 to a copy of the testbench, which forces ``pix_close`` of lane 1 high for one
