@@ -31,10 +31,9 @@ a script error and a time-out fail the target that needs it.
 its layouts, with output in ``build/own_checks/``. ``make signoff`` signs off
 release 1.1 and then runs ``make own-checks-eco``. That target synthesizes the
 1.1 RTL as the reference netlist and runs every check of release 1.0 on the 1.1
-layouts, followed by the checks and bad inputs of release 1.1. Its summary,
-the output of 1.0's checks and that of ``port-nets`` go to
-``build/own_checks_eco/``, while ``revision-ties`` and ``base-layers`` write to
-``build/checks11/`` and the benches to ``build/tb11/``.
+layouts, followed by the checks and bad inputs of release 1.1. Its summary
+and the output of every check go to ``build/own_checks_eco/``, and the
+benches' to ``build/tb11/``.
 
 The paths named in the sections on 1.0's checks are those of release 1.0.
 Release 1.1 reads these in their place.

@@ -36,7 +36,7 @@ sky130-reference-eco:
 	@$(MAKE) --no-print-directory sky130-reference SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)"
 
 # sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
-eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) CHECK_SIGNOFF=$(ECO_SIGNOFF) CHECK_RTL="$(eco_rtl)" \
+eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) ECO_CHECKS_BUILD=$(ECO_OWN_CHECKS) CHECK_SIGNOFF=$(ECO_SIGNOFF) CHECK_RTL="$(eco_rtl)" \
   CHECK_TOP_SYNTH=$(ECO_TOP_BUILD)/synth.v CHECK_TOP_ROUTED=$(ECO_TOP_BUILD)/final.v \
   CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
   CHECK_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt CHECK_LANE_CHAINS=$(LANE_BUILD)/scan_chains.txt \
