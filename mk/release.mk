@@ -35,7 +35,10 @@ $(ECO_TOP_BUILD)/synth.v: $(ECO_TOP_BUILD)/synth.hash
 sky130-reference-eco:
 	@$(MAKE) --no-print-directory sky130-reference SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)"
 
-# sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
+# the 1.1 top keeps 1.0's routes of the port nets, so the router's logs are 1.0's and the ECO's
+eco_port_logs = $(TOP_BUILD)/logs/eco_func.log $(TOP_BUILD)/logs/eco_shift.log \
+  $(ECO_TOP_BUILD)/logs/eco_route.log $(ECO_TOP_BUILD)/logs/eco_repair_func.log $(ECO_TOP_BUILD)/logs/eco_repair_shift.log
+
 eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) ECO_CHECKS_BUILD=$(ECO_OWN_CHECKS) CHECK_SIGNOFF=$(ECO_SIGNOFF) CHECK_RTL="$(eco_rtl)" \
   CHECK_TOP_SYNTH=$(ECO_TOP_BUILD)/synth.v CHECK_TOP_ROUTED=$(ECO_TOP_BUILD)/final.v \
   CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
@@ -45,12 +48,14 @@ eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) ECO_CHECKS_BUILD=$(ECO_OWN_CHEC
   CHECK_LANE_FILLED_GDS=$(ECO_LANE_BUILD)/filled.gds CHECK_TOP_FILLED_GDS=$(ECO_TOP_BUILD)/filled.gds \
   CHECK_TOP_VIEWS=$(ECO_TOP_BUILD)/views \
   SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)" \
-  PORT_NETS_BUILD=$(ECO_TOP_BUILD) PORT_NETS_RUN=$(TOP_BUILD) PORT_NETS_OUT=$(ECO_OWN_CHECKS)/port_nets
+  PORT_NETS_BUILD=$(ECO_TOP_BUILD) PORT_NETS_RUN=$(TOP_BUILD) PORT_NETS_OUT=$(ECO_OWN_CHECKS)/port_nets \
+  PORT_NETS_ECO_LOGS="$(eco_port_logs)"
 
 # the checks that 1.1 adds to 1.0's
 eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad port-nets port-nets-bad \
   bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad
 
+# sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
 .PHONY: signoff-eco-lane signoff-eco-top own-checks-eco
 
 signoff-eco-lane: eco-lane
