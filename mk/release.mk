@@ -58,11 +58,12 @@ eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad po
 # sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
 .PHONY: signoff-eco-lane signoff-eco-top own-checks-eco
 
-signoff-eco-lane: eco-lane
+# the 1.0 base of each level is built from the checkout first, as 1.0's own sign-off builds it
+signoff-eco-lane: gds-lane eco-lane
 	@mkdir -p $(ECO_SIGNOFF)
 	$(call signoff_whole,eco/signoff/dsr_lane.toml,$(ECO_SIGNOFF)/dsr_lane)
 
-signoff-eco-top: signoff-eco-lane eco-top reference-eco
+signoff-eco-top: signoff-eco-lane views-lane gds-top eco-top reference-eco
 	$(call signoff_whole,eco/signoff/isabela_dsr.toml,$(ECO_SIGNOFF)/isabela_dsr)
 
 own-checks-eco: reference-eco
