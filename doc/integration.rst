@@ -644,9 +644,9 @@ Not checked
   bound rests there on the RTL assertion ``one_close_pending``, which every
   RTL run checks, and on testbench run ``two_closes``.
 * The sky130 reference is not timed.
-* The cell counts lie well below the plan's estimates of 17,000 a lane and
-  13,000 at the top, because the control needs fewer flops than planned
-  (``runs/README.rst``).
+* The block holds about 71,300 placed instances (15,890 a lane and 7,749 at
+  the top) against the plan's estimate of about 81,000, because the control
+  needs fewer flops than planned (``runs/README.rst``).
 
 Rebuilding
 ----------
@@ -681,19 +681,19 @@ older than the RTL. ``HANDOFF_DIR`` sets the output folder
 Figures
 -------
 
-The first table is from the sign-off runs of the release, both made in a clean
-clone of commit ``1d3d129``. Lane figures come from run L5
-(``build/signoff/dsr_lane/report.json``) and top figures from run T5
-(``build/signoff/isabela_dsr/report.json``). The hand-off views are made from
-these two layouts. Corners are given as slow, typical and fast.
+The first table is from the sign-off runs of release 1.1, both made in a
+clean clone of commit ``91c788d``. Lane figures come from run L6
+(``build/signoff/eco/dsr_lane/report.json``) and top figures from run T6
+(``build/signoff/eco/isabela_dsr/report.json``). The hand-off views are made
+from these two layouts. Corners are given as slow, typical and fast.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - report figure or check
-     - lane (L5)
-     - top (T5)
+     - lane (L6)
+     - top (T6)
    * - die (um)
      - ``die_width_um``, ``die_height_um``
      - 1,477.92 x 986.58
@@ -712,56 +712,56 @@ these two layouts. Corners are given as slow, typical and fast.
      - 0.076%
    * - ``clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_clk_func_*``
-     - 1.192, 0.731, 0.474
-     - 2.371, 1.471, 0.949
+     - 1.193, 0.731, 0.475
+     - 2.372, 1.472, 0.950
    * - ``clk`` insertion delay in ``shift`` (ns)
      - ``clock_arrival_clk_shift_*``
-     - 1.192, 0.731, 0.474
-     - 2.384, 1.479, 0.954
+     - 1.193, 0.731, 0.475
+     - 2.386, 1.479, 0.954
    * - ``reg_clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_reg_clk_func_*``
      -
-     - 1.016, 0.623, 0.397
+     - 1.018, 0.625, 0.398
    * - skew of the tree (ns)
      - ``clock_skew_ns``
      - 0.124
-     - 0.466
+     - 0.468
    * - worst port skew (ns)
      - ``port_skew_ns``
      - 0.070 (slow)
-     - 0.279 (``shift``, slow)
+     - 0.281 (``shift``, slow)
    * - port skew in ``func`` at the slow corner (ns)
      - check ``clocks``, ``port_skew/func/slow_1p08V_125C``
      - ``clk`` 0.070
-     - ``clk`` 0.091, ``reg_clk`` 0.113
+     - ``clk`` 0.091, ``reg_clk`` 0.114
    * - setup slack, ``func``, slow (ns)
      - ``setup_slack_func_slow_1p08V_125C_ns``
      - +0.967
-     - +1.269
+     - +1.265
    * - worst hold slack (ns)
      - ``hold_slack_ns``
      - +0.092 (fast, both modes)
-     - +0.037 (``shift``, fast)
+     - +0.038 (``shift``, fast)
    * - worst data transition, slow, bound 0.9 ns (ns)
      - check ``electrical``, ``slew/func/slow_1p08V_125C``
      - 0.688
      - 0.696
    * - power on the workload, ``func``, typical (mW)
      - ``power_mw``
-     - 15.64
-     - 71.37, with 65.51 in the lanes and FIFOs
+     - 15.62
+     - 71.27, with 65.42 in the lanes and FIFOs
    * - nets breaking an antenna rule
      - check ``antenna``
      - 0
      - 0
    * - Activ and GatPoly density, limits 35 to 55 and at least 15 (%)
      - check ``drc``, ``density.log``
-     - 37.58, 19.04
-     - 35.59, 19.45
+     - 37.60, 19.01
+     - 35.61, 19.42
    * - Metal1 to Metal5 density, limits 35 to 60 (%)
      - check ``drc``, ``density.log``
-     - 37.96, 36.12, 40.73, 44.35, 45.62
-     - 39.34, 38.08, 40.55, 45.05, 43.24
+     - 37.95, 36.09, 40.73, 44.34, 45.62
+     - 39.32, 38.06, 40.54, 45.04, 43.23
    * - TopMetal1 and TopMetal2 density, limits 25 to 70 (%)
      - check ``drc``, ``density.log``
      - 45.10, 39.17

@@ -121,6 +121,30 @@ their own in this folder.
      - 1,049 gcell edges, 3,235 tracks
      - 0, and 0 from the kit's deck with density
      - 140,366
+   * - L6
+     - lane
+     - 91c788d
+     - release 1.1 ECO, whole sign-off with ``[frozen]``, SIGNOFF PASS
+     - +0.967
+     - 0
+     - +0.092 (fast)
+     - 3 gcell edges, 6 tracks (L5's global route)
+     - 0, and 0 from the kit's deck with density
+     - 232,250
+   * - T6
+     - top
+     - 91c788d
+     - release 1.1 ECO, whole sign-off with ``[frozen]``, SIGNOFF PASS
+     - +1.265
+     - 0
+     - +0.038 (fast, shift)
+     - 1,049 gcell edges, 3,235 tracks (T5's global route)
+     - 0, and 0 from the kit's deck with density
+     - 141,676
+
+L6 and T6 are release 1.1: the routed layouts of L5 and T5 with spare cells
+and, at the top, the ``REVISION`` patch added by a functional ECO, which
+routes only the changed nets, so their global route is that of L5 and T5.
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
@@ -176,10 +200,46 @@ synthesis tool's own layout estimate after its repair.
      - 1,591
      - +0.225
 
-The plan's estimate is 17,000 cells per lane. Every accepted width stays well
-below it, and 10 comes nearest, so ``FRACTION_BITS`` is 10. The lane is about
-5,700 cells short of the estimate because its control is smaller than planned
-(1,591 flops against about 3,000). No logic was added to reach the estimate.
-The top's own logic is 3,299 cells in run T1 against an estimate of 13,000,
-for the same reason: its registers and FIFO control are what the function
-needs.
+The requirements give the size as about 81,000 placed instances, 17,000 a
+lane and 13,000 at the top. The logic cells of the table above are a
+different figure: they count the synthesized netlist without buffers, ties
+and macros. Placed instances are sign-off's ``placed_cells``, every standard
+cell of the routed level except fill, decap and tap cells, so they also count
+the buffers of repair and of the ports, the clock tree, hold delay cells, tie
+cells, antenna diodes and, from release 1.1, the spare cells. The macros are
+not counted in either figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+     - block (four lanes and the top)
+   * - plan
+     - 17,000
+     - 13,000
+     - about 81,000
+   * - placed instances, runs L5 and T5
+     - 15,740
+     - 7,646
+     - 70,606
+   * - placed instances, runs L6 and T6
+     - 15,890
+     - 7,749
+     - 71,309
+   * - logic cells, runs L5 and T5
+     - 11,276
+     - 3,298
+     - 48,402
+   * - logic cells, runs L6 and T6
+     - 11,276
+     - 3,329
+     - 48,433
+
+Every accepted width stays below the estimate, and 10 comes nearest, so
+``FRACTION_BITS`` is 10. Counted as the requirements count, the lane is about
+1,100 instances short of its estimate, because its control is smaller than
+planned (1,591 flops against about 3,000), and the top about 5,300 short,
+because its registers and FIFO control are what the function needs. The block
+is about 12% below the estimate of 81,000. No logic was added to reach it.
