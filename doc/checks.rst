@@ -1017,6 +1017,72 @@ budgets counted from a register of the top.
    FAIL layers: wires on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2, Metal1 to TopMetal2 allowed, not GatPoly
    FAIL clock:slew func slow clk: worst 0.304 ns at clkbuf_leaf_1_clk/A against 0.050 ns, 3158 transitions over it at 1629 clock pins
 
+Run OC3 is ``make own-checks-eco`` of release 1.1, part of
+``make signoff`` in the release run, a ``git clone --depth 1`` of commit
+``91c788d`` with a fresh build folder (``runs/release_1.1.rst``). It read the
+1.1 layouts of that run, whose ``filled.gds`` begin ``4cb350b67a8c`` (lane)
+and ``567f4fb2ea8a`` (top), and sign-off's extraction of both levels. All 27
+targets passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - seconds
+     - figures
+   * - ``cycle-match``
+     - 20.2
+     - 16,576 words equal in the sky130, synthesized, routed and RTL records,
+       the last at cycle 38,012
+   * - ``four-state``, ``scan-shift``, ``latency``
+     - 4.0, 2.8, 4.5
+     - as in OC1; ten chains shifted; 66,304 gathers, at most 7 cycles
+   * - ``flat-timing``
+     - 80.4
+     - setup +0.967 ns (func, slow), hold +0.094 ns (func, fast) and
+       +0.013 ns (shift, fast, at ``u_register_port.access_write_data[19]``)
+   * - ``tm2-spacing``, ``top-floorplan``
+     - 3.0, 15.7
+     - as in OC2
+   * - ``antenna-strict``
+     - 306.3
+     - no marker on either level (31 rules)
+   * - ``fill-flat``
+     - 122.2
+     - no marker on either level (14 rules)
+   * - ``revision-ties``
+     - 3.0
+     - 8 of 8 bits read, ``KIT`` 0x1 and ``METAL`` 0x0, the word 0x0000_0001
+   * - ``base-layers``
+     - 7.1
+     - Activ, GatPoly, Cont, pSD and NWell of both levels equal to
+       ``runs/base_layers.csv``
+   * - ``port-nets``
+     - 5.6
+     - the report of ``runs/T6.rst``
+   * - ``bench-eco-sky130``
+     - 124.8
+     - ``REVISION`` reads 0 in the revision, registers and resets runs
+   * - bad inputs
+     - 4.4 to 459.4
+     - each caught; the first lines of the 1.1 targets below
+
+.. code-block:: text
+
+   revision-ties-bad: removed_pair high caught: FAIL metal2: u_register_file.u_revision_code.u_metal2_high is missing from the layout
+   base-layers-bad: moved_instance caught: FAIL dsr_lane 1/0 Activ.drawing: checksum e84b335ed46b2da8 with 3586064 shapes, recorded 86668429e47564cc with 3586064
+   base-layers-bad: missing_layer caught: FAIL dsr_lane 7/0 nSD.drawing: in the record with 3586064 shapes, not drawn in build/eco/dsr_lane/filled.gds
+   port-nets-bad: no_iterations caught: port-nets: unparsed: build/own_checks_eco/port_nets/bad/logs/route.log:15: a violation table outside an iteration
+   bench-eco-kit-bad: sky130 build with test=revision caught: REVISION reads 0x00000000 after the reset released at 481.5 ns, expected 0x00000001 on ihp
+   bench-eco-revision-bad: field_placement caught: REVISION reads 0x00000100 after the reset released
+   flat-timing-bad: hold_margin caught: FAIL hold func fast: worst -0.006 ns, 12 endpoints below 0, at u_lane0/u_bank2.u_sram/A_DIN[21]
+
+The bad case ``hold_margin`` adds 0.1 ns to the hold uncertainty and fails
+flat timing at 1.1 by 6 ps only, since the worst func hold at fast is
++0.094 ns. On the router's own extraction, which the 1.1 checks read before
+``CHECK_SIGNOFF`` named 1.1's sign-off folder, the same case passed at
++0.014 ns and was not caught.
+
 What the checks leave out
 -------------------------
 
