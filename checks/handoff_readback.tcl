@@ -118,6 +118,8 @@ if {[catch {
           set known 1
           if {[get_pins -quiet $name] ne ""} {
             set net [get_nets -quiet -of_objects [get_pins $name]]
+            # an output left open, such as a spare cell's, has no net
+            if {$net eq "NULL"} { set net "" }
           } elseif {[get_ports -quiet $name] ne ""} {
             set net [get_nets -quiet $name]
           } else {
