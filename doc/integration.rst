@@ -772,7 +772,9 @@ and the mean arrival. In ``shift`` all flops of the top count as port
 registers.
 
 The second table is from other files of the same runs and from the release
-run's hand-off at commit ``1d3d129``, each named in the table.
+run's hand-off of 1.1, whose views were made at commit ``6ede696``, each named
+in the table. The scan chains and the lanes' diodes are those of L5 and T5,
+which the ECO kept.
 
 .. list-table::
    :header-rows: 1
@@ -794,27 +796,28 @@ run's hand-off at commit ``1d3d129``, each named in the table.
      -
      - 541
    * - cycle match
-     - runs L5 and T5, own check ``cycle-match``
+     - runs L6 and T6, own check ``cycle-match``
      -
      - 16,576 words equal in all four records, the last at cycle 38,012
    * - insertion delay in the hand-off SDC, ``func``, slow, late and
        early (ns)
      - hand-off, ``isabela_dsr/isabela_dsr_func_slow.sdc``
      -
-     - ``clk`` 2.484 and 2.248, ``reg_clk`` 1.067 and 0.964
-   * - largest difference of the top's timing model from flat timing,
+     - ``clk`` 2.486 and 2.249, ``reg_clk`` 1.071 and 0.967
+   * - largest difference of the top's timing models from flat timing,
        tolerance 20 ps (ps)
      - hand-off, ``work/isabela_dsr/model_check.txt``
      -
-     - 9.4, 6.2, 5.8 over 440 port paths at each corner
+     - ``func`` 9.4, 6.2, 5.8 over 440 port paths at each corner;
+       ``shift`` 8.4, 5.2, 2.8 over 448
    * - wire capacitance of the SPEF against sign-off's
      - hand-off, ``work/<level>/signoff.txt``
      - equal at all three corners
      - equal at all three corners
    * - read-back items passed
      - hand-off, ``work/<level>/readback.txt``
-     - 162
-     - 182
+     - 168
+     - 188
    * - gate area behind an input pin (um2)
      - hand-off, ``isabela_dsr/isabela_dsr.lef``
      -
