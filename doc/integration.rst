@@ -541,8 +541,8 @@ DEF and compares it with the release's value.
 A layout of release 1.0 reads 0 at 0x04, the value of the sky130 part, so
 release 1.1 replaces 1.0 for any IHP mask set.
 
-Both levels carry spare cells for metal-only fixes. They are the only cells
-without a function: each group has two ``sg13g2_nand2_1``, two
+Both levels carry spare cells for metal-only fixes. Each group has two
+``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one
 ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1`` and two ``sg13g2_dfrbp_1``, with
 every input, clock and reset pin tied low by four ``sg13g2_tielo`` of the
@@ -550,6 +550,15 @@ group and every output open. The flops are held in reset, so their state is
 known and they stay off the clock trees and scan chains. Instances are named
 ``spare_<unit>_<group>_<cell>``. A fix joins the cells it needs with new metal
 and moves their inputs from the tie cells to its own nets.
+
+The spare cells and the unused cell of each revision pair are the only cells
+of the layouts without a function. They are there for later metal-only
+changes and for nothing else: every other cell drives logic, a register, a
+macro, the clock tree, a scan chain or a port, or is a tie, tap, fill or
+antenna cell. Their outputs drive no net, so sign-off's structure, crossing
+and equivalence checks report nothing on them, and they need no entry in the
+sign-off configurations. Only ``[frozen]`` lists the spare flops, as new
+registers that the 1.0 layout did not have.
 
 .. list-table::
    :header-rows: 1
