@@ -132,7 +132,9 @@ release run reproduced:
      - 1,494,083
      - a06e31b678ebc8b4
 
-``.ci/run``, which runs ``make ci``, passed in 1,111 s (14 steps) from a
-``git clone --depth 1`` of commit ``6ede696`` with an empty ``HOME``.
+``.ci/run``, which runs ``make ci``, passed all 14 steps with an empty
+``HOME`` from a ``git clone --depth 1`` of commit ``6ede696`` in 1,111 s, and
+of commit ``36c1dac``, which adds the read-back fix and documents, in
+1,135 s.
 
 Release 1.0's record stays in ``release.rst``.
