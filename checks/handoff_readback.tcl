@@ -186,6 +186,92 @@ if {[catch {
       set ok [expr {!$mismatched && $worst <= 0.0005}]
       result sdc:ports $ok "[llength $actual] port slacks within [format %.1f [expr {$worst * 1000}]] ps of the project's constraints[expr {$where ne "" ? ", at $where" : ""}][expr {$mismatched ? ", $mismatched differ in kind" : ""}]"
     }
+
+    # The constraints bound the transition on the data paths of each clock and at named ports. A port takes the
+    # bound of every clock that times it, unless it is a clock or held constant, and the model must carry the tightest.
+    if {$sdc eq ""} { error "the transition bound needs the constraints" }
+    set source [open $sdc]
+    set lines [split [read $source] \n]
+    close $source
+    set clock_bound {}
+    set port_bound {}
+    set timed {}
+    set constant {}
+    set unread {}
+    foreach line $lines {
+      if {[regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
+        dict lappend timed $port $clock
+      } elseif {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]$} $line -> port]} {
+        lappend constant $port
+      } elseif {[regexp {^set_max_transition -data_path (\S+) \[get_clocks \{(\S+)\}\]$} $line -> value clock]} {
+        dict lappend clock_bound $clock $value
+      } elseif {[regexp {^set_max_transition (\S+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
+        dict lappend port_bound $port $value
+      } elseif {[regexp {^set_max_transition\y|^set_case_analysis\y|^set_(input|output)_delay\y} $line]} {
+        lappend unread $line
+      }
+    }
+    set clocks [clock_ports]
+    set expected {}
+    dict for {port names} $timed {
+      if {$port in $constant || $port in $clocks} continue
+      foreach clock [lsort -unique $names] {
+        if {[dict exists $clock_bound $clock]} { dict lappend expected $port {*}[dict get $clock_bound $clock] }
+      }
+    }
+    dict for {port values} $port_bound {
+      if {$port ni $constant && $port ni $clocks} { dict lappend expected $port {*}$values }
+    }
+    set free {}
+    foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
+      if {![dict exists $expected $port]} { lappend free $port }
+    }
+
+    # the model as a chip reads it, one instance with a net on each pin
+    set model [model_name $design $mode $corner]
+    lassign [capture [list read_liberty $views/$model.lib]] status error text
+    if {$status || [llength [complaints $text]]} { error "$model.lib not read: [string trim "$error [lindex [complaints $text] 0]"]" }
+    set cell [get_lib_cells -quiet $model/$design]
+    if {[llength $cell] != 1} { error "$model.lib holds no cell $design" }
+    lassign [capture {
+      make_instance readback_model $cell
+      set count 0
+      foreach pin [get_pins readback_model/*] {
+        make_net readback_net$count
+        connect_pin readback_net$count $pin
+        incr count
+      }
+    }] status error text
+    if {$status || [llength [complaints $text]]} { error "no instance of $model: [string trim "$error [lindex [complaints $text] 0]"]" }
+    set carried {}
+    for {set index 0} {$index < $count} {incr index} {
+      with_output_to_variable text [list report_check_types -max_slew -verbose -digits 6 -max_count 100000 -net [get_nets readback_net$index]]
+      set pin ""
+      foreach line [split $text \n] {
+        if {[regexp {^Pin readback_model/(\S+) [\^v]$} $line -> pin]} continue
+        if {$pin ne "" && [regexp {^max slew\s+(\S+)$} $line -> value]} {
+          if {![string is double -strict $value]} { error "unread limit at $pin: $line" }
+          if {![dict exists $carried $pin] || $value < [dict get $carried $pin]} { dict set carried $pin $value }
+        }
+      }
+    }
+
+    set loose {}
+    dict for {port values} $expected {
+      set bound [tcl::mathfunc::min {*}$values]
+      if {![dict exists $carried $port]} {
+        lappend loose "$port none"
+      } elseif {[dict get $carried $port] > $bound + 1e-6} {
+        lappend loose "$port [dict get $carried $port]"
+      }
+    }
+    set values [lsort -unique -real [lmap values [dict values $expected] { tcl::mathfunc::min {*}$values }]]
+    if {[llength $unread] || ![dict size $expected]} {
+      result model:transition 0 "[expr {[llength $unread] ? "unread constraint: [lindex $unread 0]" : "the constraints bound no port"}]"
+    } else {
+      result model:transition [expr {![llength $loose]}] "[expr {[dict size $expected] - [llength $loose]}] of [dict size $expected] bound ports carry\
+        max_transition within [join $values {, }] in $model.lib[expr {[llength $loose] ? ", not [join [lrange $loose 0 2] {, }]" : ""}]; no bound on [join $free {, }]"
+    }
   }
 } message]} {
   result run 0 $message

@@ -122,16 +122,17 @@ $$(handoff_spefs_$(1)) &: $(handoff_work)/$(1)/extract.hash
 endef
 
 # one level's timing model in one mode at one corner, from the constraints without their port drivers and over the
-# blocks' models of the same mode
+# blocks' models of the same mode, with the constraints' transition bound written onto its ports
 define handoff_model
 $(handoff_work)/$(1)/$(call handoff_model_name,model,$(2),$(3)).hash: $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
   $$(foreach block,$$(handoff_blocks_$(1)),$$(call handoff_model_file,$$(block),$(2),$(3))) handoff-hashes
 	$$(call handoff_hash,$$(handoff_db_$(1)) $$(filter-out handoff-hashes,$$^) constraints/$(1)/$(2).sdc /opt/signoff/sdc.tcl \
-	  flow/handoff/model.tcl flow/handoff/timing.tcl flow/common/platform.tcl flow/$(1)/config.tcl,$(ROUTER_VERSION))
+	  flow/handoff/model.tcl flow/handoff/port_transition.py flow/handoff/timing.tcl flow/common/platform.tcl flow/$(1)/config.tcl,$(ROUTER_VERSION))
 
 $(call handoff_model_file,$(1),$(2),$(3)): $(handoff_work)/$(1)/$(call handoff_model_name,model,$(2),$(3)).hash
 	$$(call handoff_stage,$(1),$(call handoff_model_name,model,$(2),$(3)),HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=$$(handoff_db_$(1)) \
-	  $(handoff_router) flow/handoff/model.tcl,$$@)
+	  $(handoff_router) flow/handoff/model.tcl && $(handoff_python) flow/handoff/port_transition.py \
+	  --model $(handoff_work)/$(1)/$$(@F) --bounds $(handoff_work)/$(1)/$$(basename $$(@F))_bounds.txt --out $$@,$$@)
 endef
 
 # one level's constraints in one mode at one corner, port budgets resolved against the built tree
@@ -283,6 +284,9 @@ handoff-bad: $(handoff_all_views) $(handoff_work)/isabela_dsr/model_check.txt
 	@sed -f $(handoff_cases)/wrong_budget.sed $(handoff_lane_out)/dsr_lane_func_fast.sdc > $(handoff_bad)/dsr_lane/dsr_lane_func_fast.sdc
 	@sed -f $(handoff_cases)/no_supply.sed $(handoff_lane_out)/dsr_lane.lef > $(handoff_bad)/dsr_lane/dsr_lane.lef
 	@sed -f $(handoff_cases)/broken_liberty.sed $(handoff_lane_out)/dsr_lane_slow.lib > $(handoff_bad)/dsr_lane/dsr_lane_slow.lib
+	@mkdir -p $(handoff_bad)/transition
+	@sed -f $(handoff_cases)/no_port_transition.sed $(handoff_lane_out)/dsr_lane_slow.lib > $(handoff_bad)/transition/dsr_lane_slow.lib
+	@! cmp -s $(handoff_bad)/transition/dsr_lane_slow.lib $(handoff_lane_out)/dsr_lane_slow.lib || { echo "$@: no_port_transition.sed changed nothing" >&2; exit 1; }
 	@cp -r $(HANDOFF_DIR)/isabela_dsr $(HANDOFF_DIR)/dsr_lane $(handoff_bad)/views/
 	@for model in isabela_dsr_slow isabela_dsr_shift_slow; do \
 	  sed -f $(handoff_cases)/scaled_model.sed $(HANDOFF_DIR)/isabela_dsr/$$model.lib > $(handoff_bad)/views/isabela_dsr/$$model.lib; \
@@ -304,6 +308,10 @@ handoff-bad: $(handoff_all_views) $(handoff_work)/isabela_dsr/model_check.txt
 	  $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
 	$(call handoff_expect,no_supply,^FAIL router:typ:lef:supply,$(handoff_bad_run) READBACK_CORNER=typ READBACK_VIEWS=$(handoff_bad)/dsr_lane \
 	  READBACK_NETLIST= $(handoff_router) checks/handoff_readback.tcl); \
+	$(call handoff_expect,no_port_transition,^FAIL timer:slow:model:transition: .*not pix_valid none,$(handoff_bad_run) READBACK_CORNER=slow \
+	  READBACK_VIEWS=$(handoff_bad)/transition READBACK_NETLIST=$(handoff_lane_out)/dsr_lane.v READBACK_SPEF=$(handoff_lane_out)/dsr_lane_slow.spef \
+	  READBACK_SDC=$(handoff_lane_out)/dsr_lane_func_slow.sdc READBACK_PORTS=$(handoff_work)/dsr_lane/dsr_lane_func_slow_ports.txt \
+	  $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
 	$(call handoff_expect,broken_liberty,^FAIL timer:slow:liberty:dsr_lane_slow.lib: stopped,$(handoff_bad_run) READBACK_CORNER=slow \
 	  READBACK_VIEWS=$(handoff_bad)/dsr_lane READBACK_NETLIST= $(HANDOFF_TIMER) checks/handoff_readback.tcl); \
 	for mode in $(handoff_modes); do \

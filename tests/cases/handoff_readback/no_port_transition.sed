@@ -1,0 +1,3 @@
+/^    pin("pix_valid") {$/,/^    }$/{
+  /^      max_transition : /d
+}
