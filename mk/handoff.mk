@@ -26,6 +26,12 @@ handoff_sky130_target_1.0 := sky130-reference
 handoff_sky130_dir_1.1 := build/eco/sky130_reference
 handoff_sky130_target_1.1 := sky130-reference-eco
 
+# each hand-off of a release has its own name, and 1.1 is reissued only from layouts whose every layer equals its record
+handoff_name_1.0 := release 1.0
+handoff_name_1.1 := hand-off 1.1.1 of release 1.1
+handoff_gate_1.1 := full-layers
+HANDOFF_NAME ?= $(handoff_name_$(HANDOFF_RELEASE))
+
 # The SPEF comes from OpenROAD's extractor, as in sign-off, because the router's own reads about 3% more wire
 # capacitance on these layouts, which moved the top's port slacks by 55 ps.
 HANDOFF_EXTRACT = timeout -k 10 900 openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
@@ -71,8 +77,9 @@ define handoff_stage
 endef
 
 .PHONY: handoff handoff-hashes handoff-bad
-handoff-hashes:
+handoff-hashes: $(handoff_gate_$(HANDOFF_RELEASE))
 	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff: no release is known by $(HANDOFF_CONFIGS), so set HANDOFF_RELEASE" >&2; exit 1; }
+	@test -n "$(HANDOFF_NAME)" || { echo "handoff: release $(HANDOFF_RELEASE) has no hand-off name, so set HANDOFF_NAME" >&2; exit 1; }
 
 # one level's layout, abstract, netlists and extraction
 define handoff_level
@@ -258,9 +265,9 @@ handoff_all_checks := $(foreach level,$(handoff_levels),$(handoff_work)/$(level)
   $(handoff_work)/isabela_dsr/model_check.txt
 
 handoff: $(handoff_all_views) $(handoff_all_checks)
-	@$(handoff_python) flow/handoff/manifest.py --release $(HANDOFF_RELEASE) --root $(HANDOFF_DIR) --records $(handoff_work)/records \
-	  --out $(HANDOFF_DIR)/MANIFEST.csv $(handoff_all_views)
-	@echo "hand-off views of release $(HANDOFF_RELEASE) in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.csv"
+	@$(handoff_python) flow/handoff/manifest.py --release $(HANDOFF_RELEASE) --name "$(HANDOFF_NAME)" --root $(HANDOFF_DIR) \
+	  --records $(handoff_work)/records --out $(HANDOFF_DIR)/MANIFEST.csv $(handoff_all_views)
+	@echo "$(HANDOFF_NAME): views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST.csv"
 
 # each check must fail on views with faults put in by hand
 handoff_cases := tests/cases/handoff_readback

@@ -6,6 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="List the hand-off views of a release with the target and commit that made each.")
 parser.add_argument("--release", required=True)
+parser.add_argument("--name", required=True, help="name of this hand-off, such as hand-off 1.1.1 of release 1.1")
 parser.add_argument("--root", required=True)
 parser.add_argument("--records", required=True)
 parser.add_argument("--out", required=True)
@@ -32,7 +33,7 @@ for view in args.views:
         for block in iter(lambda: source.read(1 << 20), b""):
             digest.update(block)
     target, commit = made[path]
-    rows.append([args.release, os.path.relpath(path, args.root), target, commit, digest.hexdigest(), os.path.getsize(path)])
+    rows.append([args.name, args.release, os.path.relpath(path, args.root), target, commit, digest.hexdigest(), os.path.getsize(path)])
 
 # files of an earlier hand-off that no stage makes any more are taken out, so the folder holds only what is listed
 listed = {os.path.normpath(view) for view in args.views}
@@ -48,6 +49,6 @@ for folder, subfolders, files in os.walk(args.root):
 
 with open(args.out, "w", newline="") as target:
     writer = csv.writer(target)
-    writer.writerow(["release", "file", "target", "commit", "sha256", "bytes"])
+    writer.writerow(["handoff", "release", "file", "target", "commit", "sha256", "bytes"])
     writer.writerows(rows)
-print(f"{args.out}: {len(rows)} files of release {args.release}")
+print(f"{args.out}: {len(rows)} files of {args.name}")
