@@ -212,12 +212,22 @@ CHECK_THREADS ?= 4
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 check_top_sdc = constraints/isabela_dsr
 
-# $(call check_parasitics,DESIGN,DEF,SPEF) gives sign-off's extraction, a folder with one SPEF a corner, where
-# sign-off's copy of the layout equals DEF, else the flow's SPEF for every corner
+# sign-off's run of each level, whose extraction the checks read
 CHECK_SIGNOFF ?= build/signoff
-check_parasitics = $(if $(shell cmp -s $(CHECK_SIGNOFF)/$(1)/layout/final.def $(2) && echo same),$(CHECK_SIGNOFF)/$(1)/parasitics,$(3))
-check_top_parasitics = $(call check_parasitics,isabela_dsr,$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF))
-check_lane_parasitics = $(call check_parasitics,dsr_lane,$(CHECK_LANE_DEF),$(CHECK_LANE_SPEF))
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/isabela_dsr
+CHECK_LANE_SIGNOFF ?= $(CHECK_SIGNOFF)/dsr_lane
+CHECK_EXTRACTION ?= signoff
+
+# $(call check_parasitics,SIGNOFF RUN,DEF,SPEF) gives the run's extraction, a folder with one SPEF a corner, and
+# stops make where the run's copy of the layout is missing or differs from DEF. CHECK_EXTRACTION=router gives the
+# router's SPEF for every corner instead, which only the bad cases ask for.
+check_parasitics = $(if $(filter-out signoff router,$(CHECK_EXTRACTION)),$(error $@: CHECK_EXTRACTION is signoff or router$(check_comma) not $(CHECK_EXTRACTION)))$\
+  $(if $(filter router,$(CHECK_EXTRACTION)),$(3),$\
+  $(if $(wildcard $(1)/layout/final.def),,$(error $@: no sign-off layout $(1)/layout/final.def to hold against $(2)))$\
+  $(if $(shell cmp -s $(1)/layout/final.def $(2) && echo same),$(1)/parasitics,$\
+  $(error $@: sign-off's layout $(1)/layout/final.def differs from $(2)$(check_comma) so its extraction is of another layout)))
+check_top_parasitics = $(call check_parasitics,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF))
+check_lane_parasitics = $(call check_parasitics,$(CHECK_LANE_SIGNOFF),$(CHECK_LANE_DEF),$(CHECK_LANE_SPEF))
 
 # $(call check_edit,SED,FROM,TO) edits a file, or every SPEF of a folder into a folder, and fails on no change
 check_edit = rm -rf $(3); \
@@ -228,7 +238,7 @@ check_edit = rm -rf $(3); \
   fi; \
   ! diff -rq $(2) $(3) >/dev/null || { echo "$@: $(notdir $(1)) changed nothing" >&2; exit 1; }
 
-.PHONY: flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-bad-hold tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad
 
 # flat timing of the routed top with the routed lane in its four places
 
@@ -248,6 +258,7 @@ flat-timing:
 	@mkdir -p $(check_flat)
 	@$(call check_require,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
 	@$(call check_identify,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
+	@echo "$@: $(CHECK_EXTRACTION) extraction, $(check_top_parasitics) for the top, $(check_lane_parasitics) for the lanes"
 	@status=0; \
 	for mode in $(check_flat_modes); do \
 	  for corner in $(check_flat_corners); do \
@@ -267,20 +278,46 @@ flat-timing:
 	done; \
 	test $$status -eq 0
 
-# lane wires about twice as heavy, a tenth of the lane's nets without parasitics, and 0.1 ns more hold margin on clk
+# lane wires about twice as heavy and a tenth of the lane's nets without parasitics, more hold margin on clk
+# on both extractions, and sign-off runs of another top layout and of no lane layout
 check_flat_bad = $(check_flat)/bad
 check_flat_cases = tests/cases/flat_timing
+check_flat_other = $(check_flat_bad)/other_signoff
 
 flat-timing-bad:
 	@mkdir -p $(check_flat_bad)
 	@$(call check_require,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
 	@$(call check_edit,$(check_flat_cases)/heavy_lane_wires.sed,$(check_lane_parasitics),$(check_flat_bad)/heavy_lane_wires)
 	@$(call check_edit,$(check_flat_cases)/missing_lane_nets.sed,$(check_lane_parasitics),$(check_flat_bad)/missing_lane_nets)
-	@$(call check_edit,$(check_flat_cases)/hold_margin.sed,$(check_top_sdc)/func.sdc,$(check_flat_bad)/hold_margin.sdc)
+	@rm -rf $(check_flat_other) && mkdir -p $(check_flat_other)/isabela_dsr/layout $(check_flat_other)/dsr_lane
+	@$(call check_edit,$(check_flat_cases)/other_layout.sed,$(CHECK_TOP_DEF),$(check_flat_other)/isabela_dsr/layout/final.def)
+	@ln -s $(abspath $(CHECK_TOP_SIGNOFF))/parasitics $(check_flat_other)/isabela_dsr/parasitics
+	@ln -s $(abspath $(CHECK_LANE_SIGNOFF))/parasitics $(check_flat_other)/dsr_lane/parasitics
 	@missed=0; \
 	$(call check_expect,heavy_lane_wires,^FAIL setup func slow,$(call check_flat_run,$(check_flat_bad)/heavy_lane_wires.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/heavy_lane_wires)); \
 	$(call check_expect,missing_lane_nets,^FAIL parasitics: [1-9],$(call check_flat_run,$(check_flat_bad)/missing_lane_nets.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/missing_lane_nets)); \
-	$(call check_expect,hold_margin,^FAIL hold func fast,$(call check_flat_run,$(check_flat_bad)/hold_margin.log,func,fast,$(check_flat_bad)/hold_margin.sdc,$(check_lane_parasitics))); \
+	for extraction in signoff router; do \
+	  $(MAKE) --no-print-directory flat-timing-bad-hold CHECK_EXTRACTION=$$extraction || missed=1; \
+	done; \
+	$(call check_expect,other_layout,differs from $(CHECK_TOP_DEF)$(check_comma) so its extraction is of another layout,$(MAKE) --no-print-directory flat-timing \
+	  CHECKS_BUILD=$(check_flat_bad)/other_layout CHECK_EXTRACTION=signoff CHECK_TOP_SIGNOFF=$(check_flat_other)/isabela_dsr); \
+	$(call check_expect,no_layout,no sign-off layout $(check_flat_other)/dsr_lane/layout/final.def,$(MAKE) --no-print-directory flat-timing \
+	  CHECKS_BUILD=$(check_flat_bad)/no_layout CHECK_EXTRACTION=signoff CHECK_LANE_SIGNOFF=$(check_flat_other)/dsr_lane); \
+	test $$missed -eq 0
+
+# hold margin on clk in both modes at the fast corner, on the extraction that CHECK_EXTRACTION names
+check_flat_hold = $(check_flat_bad)/hold_margin_$(CHECK_EXTRACTION)
+
+flat-timing-bad-hold:
+	@mkdir -p $(check_flat_hold)
+	@$(call check_require,$(CHECK_TOP_ROUTED) $(CHECK_LANE_ROUTED) $(CHECK_TOP_DEF) $(CHECK_LANE_DEF))
+	@for mode in $(check_flat_modes); do \
+	  $(call check_edit,$(check_flat_cases)/hold_margin.sed,$(check_top_sdc)/$$mode.sdc,$(check_flat_hold)/$$mode.sdc); \
+	done
+	@missed=0; \
+	for mode in $(check_flat_modes); do \
+	  $(call check_expect,hold_margin $$mode on the $(CHECK_EXTRACTION) extraction,^FAIL hold $$mode fast: worst -([1-9]|0\.(0[4-9]|[1-9])),$(call check_flat_run,$(check_flat_hold)/$$mode.log,$$mode,fast,$(check_flat_hold)/$$mode.sdc,$(check_lane_parasitics))); \
+	done; \
 	test $$missed -eq 0
 
 # the kit's TM2.bR on the top's filled GDS, measured in KLayout
