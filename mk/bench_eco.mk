@@ -34,7 +34,7 @@ bench_eco_expect = $(2) +$$(echo $(3) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIO
     echo "$@: $(1) was not caught, see $(5)"; missed=$$((missed + 1)); \
   fi
 
-.PHONY: bench-eco bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad bench-eco-sources
+.PHONY: bench-eco bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad bench-eco-mutants-bad bench-eco-sources
 
 bench-eco-sources:
 	@test -n "$(bench_eco_rtl)" || { echo "$@: no sources in $(BENCH_ECO_DESIGN)" >&2; exit 1; }
@@ -90,3 +90,32 @@ bench-eco-revision-bad: bench-eco-sources
 	done; \
 	echo "$@: $(words $(bench_eco_decode_cases)) cases, $$missed missed"; \
 	test $$missed -eq 0
+
+# Survivors of sign-off's mutant draw, each an edit of a copy of the 1.1 sources, and the run that
+# must now catch it in Verilator, where sign-off runs its mutants
+bench_eco_mutant_cases ?= tests/cases/mutants/mutants.txt
+
+bench-eco-mutants-bad: bench-eco-sources
+	@cases=0; missed=0; \
+	while read -r mutant run pattern; do \
+	  case "$$mutant" in ''|'#'*) continue ;; esac; \
+	  cases=$$((cases + 1)); \
+	  build=$(BENCH_ECO_BUILD)/mutants/$$mutant; \
+	  mkdir -p $$build/rtl; \
+	  rtl=""; changed=0; \
+	  for source in $(bench_eco_rtl); do \
+	    copy=$$build/rtl/$$(basename $$source); \
+	    sed -f $(dir $(bench_eco_mutant_cases))$$mutant.sed $$source > $$copy.new; \
+	    if cmp -s $$source $$copy.new; then \
+	      rm $$copy.new; rtl="$$rtl $$source"; \
+	    else \
+	      changed=$$((changed + 1)); rtl="$$rtl $$copy"; \
+	      if cmp -s $$copy.new $$copy; then rm $$copy.new; else mv $$copy.new $$copy; fi; \
+	    fi; \
+	  done; \
+	  if [ $$changed -ne 1 ]; then echo "$@: $$mutant.sed changed $$changed files, not one" >&2; exit 1; fi; \
+	  $(call bench_eco_binary,$$build,$$rtl,) < /dev/null || exit 1; \
+	  $(call bench_eco_expect,$$mutant,$$build/verilator/V$(BENCH_TOP),$$run,$$pattern,$$build/$$run.log); \
+	done < $(bench_eco_mutant_cases); \
+	echo "$@: $$cases mutants, $$missed missed"; \
+	test $$cases -gt 0 && test $$missed -eq 0
