@@ -12,12 +12,13 @@ derivation in ``floorplan.rst``.
 Delivered views
 ---------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. They
-are made from the layouts of release 1.1 that sign-off judged, the files named
-in ``eco/signoff/dsr_lane.toml`` and ``eco/signoff/isabela_dsr.toml``. Each file is
-listed in ``build/handoff/MANIFEST.csv`` with the target that made it, the
-commit, its SHA-256 and its size, and files of an earlier hand-off that no
-stage makes any more are removed.
+``make handoff`` writes hand-off 1.1.1 of release 1.1, the views of both
+levels, into ``build/handoff/``. They are made from the layouts of release 1.1
+that sign-off judged, the files named in ``eco/signoff/dsr_lane.toml`` and
+``eco/signoff/isabela_dsr.toml``. Each file is listed in
+``build/handoff/MANIFEST.csv`` with the name of the hand-off, the release, the
+target that made it, the commit, its SHA-256 and its size, and files of an
+earlier hand-off that no stage makes any more are removed.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,8 @@ stage makes any more are removed.
      - the map table of the memories and clock cells of both kits, a copy of
        ``doc/memory_map.rst``
    * - ``MANIFEST.csv``
-     - release, file, target, commit, SHA-256 and bytes of each view
+     - hand-off, release, file, target, commit, SHA-256 and bytes of each
+       view
 
 The corners are slow_1p08V_125C (``slow``), typ_1p20V_25C (``typ``) and
 fast_1p32V_m40C (``fast``). The parasitics come from one nominal extraction
@@ -64,15 +66,63 @@ sign-off. The timing models are written from each level's ``func.sdc`` and
 ``shift.sdc`` less the ``set_driving_cell`` line, which would otherwise count
 the port driver into every arc, one session for each mode and corner.
 
+Hand-off 1.1.1 differs from the first hand-off of release 1.1 in the timing
+models alone. Each model carries the 0.9 ns data transition bound of the
+constraints as ``max_transition`` on every port that the constraints bound,
+in the library's time unit, so the chip's timing checks the edges that it
+drives into the block's inputs and loads onto its outputs against that
+bound. The model writer gives each pin only the limit of the cells behind it
+(about 2.5 ns). In the same session the bound that timing gives each port
+under the model's constraints is listed, and ``flow/handoff/port_transition.py``
+writes it into the model, keeping a cell's own limit where that is tighter.
+The value is therefore taken from the constraints and not repeated in the
+flow.
+
+A port counts as a data port, and carries the bound, when an input or output
+delay ties it to a clock whose data paths are bounded and no
+``set_case_analysis`` holds it constant. Scan and reset ports count wherever
+the constraints time them. The lane's outputs also have a port bound of
+1.0 ns, and the tighter 0.9 ns applies. Clock ports keep the cells' limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - ports with the bound
+     - ports without it
+   * - ``dsr_lane``, ``func`` and ``shift``
+     - 133 of 134
+     - ``clk``
+   * - ``isabela_dsr``, ``func``
+     - 229 of 235
+     - ``clk`` and ``reg_clk``, ``rst_n`` and ``reg_rst_n`` (timed by
+       ``set_max_delay`` alone), ``scan_en`` and ``test_mode`` (held at 0)
+   * - ``isabela_dsr``, ``shift``
+     - 233 of 235
+     - ``clk``, and ``test_mode`` (held at 1)
+
 Before it writes the manifest, ``make handoff`` checks each level against its
 sign-off report. The report must say PASS, the GDS and DEF must be the files
 that sign-off read, and the wire capacitance of each SPEF must lie within
 0.1% of sign-off's at that corner. All views are then read back in fresh
 sessions of the router and of OpenSTA, and the top's timing models of both
 modes must agree with flat timing of both levels at the top's ports within
-20 ps.
+20 ps. The read-back of each mode and corner also places one instance of the
+level's model beside the routed netlist, reads the limit that OpenSTA gives
+each of its pins, and fails unless every port that the hand-off SDC of that
+mode and corner bounds carries a limit no larger than the bound. It finds the
+bound ports in the SDC itself (input and output delays, clock bounds, port
+bounds and constant ports), independently of the list made in the model
+session.
 ``make handoff-bad`` shows each of these checks failing on views with faults
-from ``tests/cases/handoff_readback/``.
+from ``tests/cases/handoff_readback/``, among them a lane model with the bound
+taken off ``pix_valid``.
+
+Hand-off 1.1.1 starts only after the own check ``full-layers`` has found every
+layer of both levels' filled GDS equal to ``runs/full_layers.csv``, the record
+of release 1.1, so it is reissued only from a rebuild that equals the
+release. Release 1.0's hand-off (``HANDOFF_CONFIGS=signoff``) keeps its name,
+release 1.0, and has no such condition.
 
 Placement and outline
 ---------------------
@@ -472,10 +522,9 @@ in ``shift``), which matter only for timing the lane alone and are derived in
 ``floorplan.rst``.
 
 Both levels bound every data edge at 0.9 ns (``specification.rst``, Levels and
-clocks), and the hand-off SDC of each mode and corner carries that bound. The
-timing models state only the cells' own limit of about 2.5 ns at the ports, so
-the chip's timing does not hold the edges that it drives into the inputs to
-0.9 ns.
+clocks), and the hand-off SDC of each mode and corner carries that bound. From
+hand-off 1.1.1 on, the timing models carry it as well, on the ports listed
+under Delivered views.
 
 Memory BIST
 -----------
@@ -780,10 +829,12 @@ Port skew is the largest difference between a port register's clock arrival
 and the mean arrival. In ``shift`` all flops of the top count as port
 registers.
 
-The second table is from other files of the same runs and from the release
-run's hand-off of 1.1, whose views were made at commit ``6ede696``, each named
-in the table. The scan chains and the lanes' diodes are those of L5 and T5,
-which the ECO kept.
+The second table is from other files of the same runs and from hand-off
+1.1.1 of release 1.1, whose views were made by ``make handoff`` at commit
+``4a94022`` (``HANDOFF_DIR=build/handoff_work``), each named in the table.
+The tree held uncommitted changes in files that no hand-off stage reads, so
+the manifest names ``4a94022+dirty``. The scan chains and the lanes' diodes
+are those of L5 and T5, which the ECO kept.
 
 .. list-table::
    :header-rows: 1
@@ -825,8 +876,12 @@ which the ECO kept.
      - equal at all three corners
    * - read-back items passed
      - hand-off, ``work/<level>/readback.txt``
-     - 168
-     - 188
+     - 174
+     - 194
+   * - ports carrying the 0.9 ns bound in the models, ``func`` and ``shift``
+     - hand-off, ``work/<level>/readback.txt``, item ``model:transition``
+     - 133 and 133 of 134
+     - 229 and 233 of 235
    * - gate area behind an input pin (um2)
      - hand-off, ``isabela_dsr/isabela_dsr.lef``
      -
