@@ -284,11 +284,14 @@ own constraints are not read, because they set nothing inside the lane that
 the top's do not.
 
 The top's SPEF is read at the top and the lane's once for each lane with
-``read_spef -path``. Where sign-off's copy of a level's layout equals its
-current ``final.def``, the check takes sign-off's extraction of that level,
-one SPEF a corner with the corner's capacitance scale. Otherwise it takes the
-``final.spef`` that the flow extracted with the DEF, for every corner. The log
-names the files read.
+``read_spef -path``. Both come from sign-off's extraction of their level,
+one SPEF a corner with the corner's capacitance scale, in the
+``parasitics`` folder of that level's sign-off run. Before any run, make
+compares sign-off's copy of each layout (``layout/final.def`` in the run)
+with the DEF under check. Where the copy is missing or differs, make stops
+with an error that names both files, because the extraction would then be
+of another layout. The router's own extraction is never taken in its place.
+The log names the files read.
 
 The clock tree is taken as built, so every clock propagates. The top's
 constraints count the port budgets from the register whose clock arrives
@@ -318,6 +321,232 @@ number of endpoints below 0 and the worst endpoint. Lines beginning with
 in both directions and for setup and hold, with start, end and slack. The
 target ends with a table of the worst figures of each run. A run is given 15
 minutes.
+
+Inputs
+~~~~~~
+
+Every input is a make variable, so the check can time any routed top with
+any routed lane. The defaults are release 1.0's. ``make own-checks-eco``
+sets those of release 1.1 (``eco_check_vars`` in ``mk/release.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``CHECK_TOP_ROUTED``, ``CHECK_LANE_ROUTED``
+     - ``build/isabela_dsr/final.v``, ``build/dsr_lane/final.v``
+     - routed netlists
+   * - ``CHECK_TOP_DEF``, ``CHECK_LANE_DEF``
+     - ``build/isabela_dsr/final.def``, ``build/dsr_lane/final.def``
+     - layouts that sign-off's copies must equal
+   * - ``CHECK_SIGNOFF``
+     - ``build/signoff``
+     - folder with a sign-off run of each level, named after the level
+   * - ``CHECK_TOP_SIGNOFF``, ``CHECK_LANE_SIGNOFF``
+     - ``$(CHECK_SIGNOFF)/isabela_dsr``, ``$(CHECK_SIGNOFF)/dsr_lane``
+     - sign-off run of each level, for levels signed off in different
+       folders
+   * - ``CHECK_EXTRACTION``
+     - ``signoff``
+     - ``router`` reads ``CHECK_TOP_SPEF`` and ``CHECK_LANE_SPEF`` for every
+       corner instead, and only the bad cases set it
+   * - ``CHECK_TOP_VIEWS``
+     - ``build/isabela_dsr/views``
+     - the lane's views, which the top's configuration names
+   * - ``CHECKS_BUILD``
+     - ``build/own_checks``
+     - output, in ``flat_timing/`` below it
+   * - ``CHECK_THREADS``
+     - 4
+     - threads of each run
+
+A metal-only change of the 1.1 top keeps 1.1's lane, so only the top's
+inputs and sign-off run change. With its layout in
+``build/metal/isabela_dsr`` and its sign-off run in
+``build/signoff/metal/isabela_dsr``, it is checked with
+
+.. code-block:: text
+
+   make flat-timing flat-timing-bad CHECKS_BUILD=build/own_checks_metal \
+     CHECK_TOP_ROUTED=build/metal/isabela_dsr/final.v CHECK_TOP_DEF=build/metal/isabela_dsr/final.def \
+     CHECK_TOP_SPEF=build/metal/isabela_dsr/final.spef CHECK_TOP_VIEWS=build/eco/isabela_dsr/views \
+     CHECK_LANE_ROUTED=build/eco/dsr_lane/final.v CHECK_LANE_DEF=build/eco/dsr_lane/final.def \
+     CHECK_LANE_SPEF=build/eco/dsr_lane/final.spef \
+     CHECK_SIGNOFF=build/signoff/metal CHECK_LANE_SIGNOFF=build/signoff/eco/dsr_lane
+
+Bad cases
+~~~~~~~~~
+
+``make flat-timing-bad`` runs five cases. ``heavy_lane_wires`` and
+``missing_lane_nets`` edit the lane's SPEF of sign-off's extraction and run
+``func`` at the slow corner. ``hold_margin`` raises the hold uncertainty of
+``clk`` from 0.05 to 0.25 ns in both modes and runs each at the fast corner,
+once on sign-off's extraction and once on the router's
+(``make flat-timing-bad-hold CHECK_EXTRACTION=signoff`` and
+``CHECK_EXTRACTION=router``). Each of these four runs must fail hold with a
+worst slack of -0.040 ns or less, twice the 20 ps by which the two
+extractions differ, so that the case is caught on either of them.
+
+The planted 0.2 ns follows from the worst hold at the fast corner of release
+1.1 on each extraction. The largest is +0.114 ns, so the smallest failure is
+-0.086 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - sign-off's extraction (ns)
+     - the router's extraction (ns)
+   * - ``func``
+     - +0.094
+     - +0.114
+   * - ``shift``
+     - +0.013
+     - +0.009
+
+``other_layout`` and ``no_layout`` run ``make flat-timing`` against a
+sign-off folder built in ``flat_timing/bad/other_signoff``, whose
+``parasitics`` are links to the real runs. In ``other_layout`` the top's
+``layout/final.def`` is the checked DEF with its first cell placed ``N``
+mirrored to ``FN``. In ``no_layout`` the lane's run has no
+``layout/final.def``. Make must stop with its error on the top and on the
+lane in turn.
+
+Results
+~~~~~~~
+
+Both releases were checked with ``make flat-timing flat-timing-bad`` at
+commit ``c1c4377`` on two threads, each in 195 s. Release 1.1 ran with the
+variables of ``make own-checks-eco``. Release 1.0 ran with the defaults,
+except that ``CHECK_TOP_SIGNOFF`` and ``CHECK_LANE_SIGNOFF`` named
+slack-only sign-off runs whose copies equal the 1.0 DEFs, because the runs
+in ``build/signoff`` held an older 1.0 layout and the check stopped on them.
+Every run read sign-off's extraction, and no loaded driver lacked
+parasitics. Both targets passed for both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - mode
+     - corner
+     - setup WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - worst setup through a lane pin (ns)
+     - worst hold through a lane pin (ns)
+   * - 1.1
+     - ``func``
+     - slow
+     - 0.967
+     - 0
+     - 0.331
+     - 2.020
+     - 0.675
+   * - 1.1
+     - ``func``
+     - fast
+     - 3.384
+     - 0
+     - 0.094
+     - 3.554
+     - 0.199
+   * - 1.1
+     - ``shift``
+     - slow
+     - 20.580
+     - 0
+     - 0.066
+     - 20.580
+     - 0.678
+   * - 1.1
+     - ``shift``
+     - fast
+     - 25.502
+     - 0
+     - 0.013
+     - 25.502
+     - 0.200
+   * - 1.0
+     - ``func``
+     - slow
+     - 0.967
+     - 0
+     - 0.331
+     - 2.020
+     - 0.678
+   * - 1.0
+     - ``func``
+     - fast
+     - 3.385
+     - 0
+     - 0.092
+     - 3.553
+     - 0.201
+   * - 1.0
+     - ``shift``
+     - slow
+     - 20.583
+     - 0
+     - 0.066
+     - 20.583
+     - 0.681
+   * - 1.0
+     - ``shift``
+     - fast
+     - 25.503
+     - 0
+     - 0.013
+     - 25.503
+     - 0.202
+
+The worst hold of ``shift`` at the fast corner is the port path into
+``u_register_port.access_write_data[19]`` in both releases, and the worst
+hold of ``func`` at the fast corner is at ``u_lane0/u_bank2.u_sram/A_DIN[21]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - extraction
+     - release 1.1
+     - release 1.0
+   * - ``heavy_lane_wires``
+     - sign-off
+     - setup -0.888 ns, TNS -27.785 ns
+     - setup -0.888 ns, TNS -27.836 ns
+   * - ``missing_lane_nets``
+     - sign-off
+     - 6,446 loaded drivers without parasitics
+     - 6,430
+   * - ``hold_margin``, ``func``
+     - sign-off
+     - hold -0.106 ns
+     - hold -0.108 ns
+   * - ``hold_margin``, ``shift``
+     - sign-off
+     - hold -0.187 ns
+     - hold -0.187 ns
+   * - ``hold_margin``, ``func``
+     - router
+     - hold -0.086 ns
+     - hold -0.087 ns
+   * - ``hold_margin``, ``shift``
+     - router
+     - hold -0.191 ns
+     - hold -0.191 ns
+   * - ``other_layout``, ``no_layout``
+     - none
+     - make stopped
+     - make stopped
+
+.. code-block:: text
+
+   flat-timing-bad-hold: hold_margin func on the router extraction caught: FAIL hold func fast: worst -0.086 ns, 5361 endpoints below 0, at u_lane2/u_plane_writer.g_entry[8].entry_beat[6]$_DFF_P_/SCD
+   flat-timing-bad: other_layout caught: mk/checks.mk:261: *** flat-timing: sign-off's layout build/flat_work/1.1/flat_timing/bad/other_signoff/isabela_dsr/layout/final.def differs from build/eco/isabela_dsr/final.def, so its extraction is of another layout.  Stop.
+   flat-timing-bad: no_layout caught: mk/checks.mk:261: *** flat-timing: no sign-off layout build/flat_work/1.1/flat_timing/bad/other_signoff/dsr_lane/layout/final.def to hold against build/eco/dsr_lane/final.def.  Stop.
 
 TopMetal2 spacing
 -----------------
@@ -715,9 +944,20 @@ must change exactly one of ``eco/rtl/common/dsr_register_file.sv`` and
      - loaded drivers without parasitics
    * - ``flat-timing-bad``
      - ``flat_timing/hold_margin.sed``
-     - the top's ``func.sdc`` with the hold uncertainty of ``clk`` raised
-       from 0.05 to 0.15 ns
-     - hold in ``func`` at the fast corner
+     - the top's ``func.sdc`` and ``shift.sdc`` with the hold uncertainty of
+       ``clk`` raised from 0.05 to 0.25 ns, on sign-off's and on the
+       router's extraction
+     - hold in both modes at the fast corner on both extractions, by the
+       margin that flat timing gives
+   * - ``flat-timing-bad``
+     - ``flat_timing/other_layout.sed``
+     - a sign-off run of the top whose ``final.def`` has its first cell
+       placed ``N`` mirrored
+     - make stops on the top's sign-off layout
+   * - ``flat-timing-bad``
+     - none
+     - a sign-off run of the lane without ``final.def``
+     - make stops on the lane's missing sign-off layout
    * - ``tm2-spacing-bad``
      - ``tm2_spacing/boundary.txt``, drawn by ``tm2_spacing/draw.py``
      - a layout of its own with the cases in the table below
