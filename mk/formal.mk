@@ -118,8 +118,9 @@ model-formal-lane3-bad:
 	fi && grep -Eq 'summary: +failed assertion one_close_induction\.' $$log \
 	  || { echo "model-formal-lane3-bad: neither a counterexample nor a failed induction step, see $$log"; exit 1; }
 
-# testbench run dropped_first at offsets across the window in which the start arrives while the
-# cutting cam_first is held, in Verilator and in the simulator, with the close monitor bound
+# Testbench run dropped_first at offsets across the window in which the start arrives while the
+# cutting cam_first is held, with the close monitor bound. Both simulators run even when the first
+# fails, so that each reports the lane that broke.
 formal_lane3_bench := build/model/formal_lane3/bench
 formal_lane3_runs := $(foreach offset,52 54 56 58 60 62,test=dropped_first,offset=$(offset))
 
@@ -129,6 +130,10 @@ model-formal-lane3-bench:
 	@cd $(formal_root) && sed -f $(formal_cases)/dropped_first.sed tb/isabela_dsr_tb.sv > $(formal_lane3_bench)/isabela_dsr_tb.sv
 	@cd $(formal_root) && ! cmp -s tb/isabela_dsr_tb.sv $(formal_lane3_bench)/isabela_dsr_tb.sv \
 	  || { echo "model-formal-lane3-bench: dropped_first.sed changed nothing"; exit 1; }
-	@$(MAKE) --no-print-directory -C $(formal_root) bench bench-sim BENCH_BUILD=$(formal_lane3_bench) \
-	  BENCH_FILES="tb/dsr_reference.sv $(formal_lane3_bench)/isabela_dsr_tb.sv $(formal_monitor)" \
-	  BENCH_RUNS="$(formal_lane3_runs)"
+	@failed=0; \
+	for goal in bench bench-sim; do \
+	  $(MAKE) --no-print-directory -C $(formal_root) $$goal BENCH_BUILD=$(formal_lane3_bench) \
+	    BENCH_FILES="tb/dsr_reference.sv $(formal_lane3_bench)/isabela_dsr_tb.sv $(formal_monitor)" \
+	    BENCH_RUNS="$(formal_lane3_runs)" || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
