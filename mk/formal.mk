@@ -34,14 +34,14 @@ model-formal:
 	fi; \
 	test $$failed -eq 0
 
-# the top waits 6 cycles after pix_close, and the proof of lane 1 must end in a counterexample
+# the top waits 5 cycles after pix_close, and the proof of lane 1 must end in a counterexample
 model-formal-bad:
 	@rm -rf $(formal_out)/bad
 	@mkdir -p $(formal_out)/bad
-	@cd $(formal_root) && sed -f $(formal_cases)/close_wait_6.sed rtl/common/dsr_pixel_distribution.sv \
+	@cd $(formal_root) && sed -f $(formal_cases)/close_wait_5.sed rtl/common/dsr_pixel_distribution.sv \
 	  > $(formal_out)/bad/dsr_pixel_distribution.sv
 	@cd $(formal_root) && ! cmp -s rtl/common/dsr_pixel_distribution.sv $(formal_out)/bad/dsr_pixel_distribution.sv \
-	  || { echo "model-formal-bad: close_wait_6.sed changed nothing"; exit 1; }
+	  || { echo "model-formal-bad: close_wait_5.sed changed nothing"; exit 1; }
 	@cd $(formal_root) && sed 's#^rtl/common/dsr_pixel_distribution.sv$$#dsr_pixel_distribution.sv $(formal_out)/bad/dsr_pixel_distribution.sv#' \
 	  model/formal/one_close.sby > $(formal_out)/bad/one_close.sby
 	@grep -q '^dsr_pixel_distribution.sv ' $(formal_out)/bad/one_close.sby \

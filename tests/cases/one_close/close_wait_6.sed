@@ -1,2 +1,0 @@
-# the top waits 6 cycles after pix_close instead of 8
-s/^\( *localparam int CLOSE_WAIT = \)8;$/\16;/
