@@ -260,7 +260,11 @@ whose ``KIT`` field reads 1 on IHP and whose whole word reads 0 on sky130.
 with the same reference model and the same twelve sign-off runs, because
 sign-off's design check allows at most twelve. ``+kit=sky130`` tells it that
 the design is built for sky130, IHP being the default, and any other kit fails
-the run.
+the run. ``+revision=HEX`` replaces the kit's value with the given 32-bit word,
+which every ``REVISION`` read after a reset release and every check of the
+reset values must then return. A metal-only change whose wrapper raises
+``METAL`` to 1 runs the sign-off runs with ``+revision=00000101`` added to
+each, as ``make bench-revision-metal`` does on a generated wrapper.
 
 The register host reads ``REVISION`` in the first ``reg_clk`` cycle after
 every reset release, once both ``rst_n`` and ``reg_rst_n`` are high, ahead of
@@ -302,6 +306,15 @@ The runs change as follows.
      - The checks that 1.0 makes on the first access after a core reset, a
        port reset and both resets now fall on the second access, since the
        ``REVISION`` read comes first.
+   * - ``+test=geometry``
+     - A last stack of three planes follows, on the standard grid with
+       ``U_START`` 0x0000_41BF, ``U_COL_INC`` 0x0000_FC15, ``V_START``
+       0x0000_6A3F, ``V_ROW_INC`` 0x0001_A3B7, ``W_START`` 0x0000_2C7F,
+       ``W_ROW_INC`` 0x0000_5B1B and ``SHEAR`` 0x0000_3F3F. Bits 5:0 of a
+       coordinate lie below the ten fraction bits that reach the taps and
+       act only through their carry into bit 6. The starts have these bits
+       set and the increments odd, so the carry falls at every phase across
+       a row, and the words are compared with the model as in every stack.
    * - ``+test=revision``
      - A short run for the make targets, not one of the sign-off runs.
        After start-up, ``REVISION``, ``ID`` and ``V_ROW_INC`` are read, and
@@ -310,6 +323,91 @@ The runs change as follows.
        with zeros, and all are read again. A core reset, a port reset and
        both follow, each of the minimum length, and the run fails with
        fewer than four ``REVISION`` reads.
+
+REVISION field-bit builds
+-------------------------
+
+The IHP part of release 1.1 reads 0x0000_0001. An RTL fault that holds a
+``METAL`` bit or ``KIT`` bit 3, 2 or 1 at 0, or swaps two of these bits,
+leaves that value as it is (review finding DR-18). Four test builds of the IHP wrapper give every field bit a
+pattern of its own. Field bit k is ``KIT`` bit k for k from 0 to 3 and
+``METAL`` bit k - 4 for k from 4 to 7, and it is 1 in build j when bit j of
+k + 1 is 1. No bit is 0 in all four builds or 1 in all four, so a bit held at
+either value reads wrong in at least one build. No two bits have the same
+pattern, so a swap of any two also reads wrong in at least one build.
+
+``tests/cases/revision_builds/revision_wrapper.py`` writes each build's
+wrapper from ``eco/rtl/ihp/revision_code.sv`` and prints the value that the
+build must read. The copy keeps both tie cells of every bit and only moves the
+bit's connection to the other cell, as a metal-only change does, and the
+script stops if the source has lost that structure. Each build runs
+``+test=revision`` and ``+test=registers`` with ``+revision`` set to its
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``KIT``
+     - ``METAL``
+     - ``REVISION``
+   * - 0
+     - 0101
+     - 0101
+     - 0x0000_0505
+   * - 1
+     - 0110
+     - 0110
+     - 0x0000_0606
+   * - 2
+     - 1000
+     - 0111
+     - 0x0000_0708
+   * - 3
+     - 0000
+     - 1000
+     - 0x0000_0800
+
+Seven faults in the read of ``REVISION`` are sed scripts in
+``tests/cases/revision_builds/``, each applied to a copy of
+``eco/rtl/common/dsr_register_file.sv``. Every fault runs ``+test=revision``
+on all four builds and must fail at least one of them with a wrong
+``REVISION`` read. The swap of ``KIT`` bits 1 and 3 keeps the value of the
+release, and that of ``KIT`` bit 2 with ``METAL`` bit 2 shows in build 2
+only, because both bits are 1 in builds 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - case
+     - builds that fail
+   * - ``METAL`` bit 2 held at 0
+     - ``metal2_low.sed``
+     - 0, 1, 2
+   * - ``METAL`` bit 1 held at 1
+     - ``metal1_high.sed``
+     - 0, 3
+   * - ``KIT`` bit 3 held at 0
+     - ``kit3_low.sed``
+     - 2
+   * - ``KIT`` bit 3 held at 1
+     - ``kit3_high.sed``
+     - 0, 1, 3
+   * - ``METAL`` bits 1 and 3 swapped
+     - ``metal1_metal3_swap.sed``
+     - 1, 2, 3
+   * - ``KIT`` bits 1 and 3 swapped
+     - ``kit1_kit3_swap.sed``
+     - 1, 2
+   * - ``KIT`` bit 2 and ``METAL`` bit 2 swapped
+     - ``kit2_metal2_swap.sed``
+     - 2
+
+The builds and faults run in the simulator by default, because each of the 32
+builds is compiled anew, and ``BENCH_REVISION_ENGINE=bench`` runs them in
+Verilator. The figures above are from ``make bench-revision-builds`` and
+``make bench-revision-builds-bad`` at commit ``82df03c``.
 
 Open points of the specification
 --------------------------------
@@ -373,7 +471,7 @@ are from the sign-off run of the 1.1 bench at commit ``d375d04``.
 Sign-off drew no mutant in the ``REVISION`` code of release 1.1, in two
 draws. The decode is covered instead by the four faults of
 ``bench-eco-revision-bad`` (``checks.rst``), each of which the revision run
-must catch.
+must catch, and by the seven faults of the field-bit builds.
 
 Five mutants survive, the same in both releases. None of them changes what
 the ports show under the rules of the specification.
@@ -407,6 +505,48 @@ the ports show under the rules of the specification.
      - The first beat of every plane is lane 0's, so lane 0 never receives
        ``pix_first`` without a beat.
 
+The lane's sign-off (``eco/signoff/dsr_lane.toml``) draws its own mutants in
+``dsr_lane`` and runs them through the same testbench, with the lane at
+``dut.u_lane0``. Its draw at release 1.1 caught 28 of 30 over all modules and
+20 of 20 in control logic. One of the two survivors is now caught by
+``+test=geometry``, and ``signoff run eco/signoff/dsr_lane.toml --only
+mutants`` at commit ``82df03c`` catches 29 of 30 and 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant of the lane's draw
+     - outcome
+   * - ``u_walker.u_start[3]`` stuck at 0 (``dsr_walker.sv``, line 53)
+     - Caught by ``+test=geometry``. Bit 3 of ``U_START`` was 0 in every grid
+       that the runs walked before, and it acts only through the carry into
+       the fraction bits. The last stack of the geometry run sets it (Release 1.1).
+       ``make bench-eco-mutants-bad`` applies
+       ``tests/cases/mutants/walker_u_start_bit3.sed`` to a copy of the
+       walker and passes only when the geometry run then fails on a voxel of
+       lane 0.
+   * - ``queue_drained`` stuck at 0 as the condition of
+       ``written_rows <= PLANE_ENDED;``, in the logic of ``write_word``
+       (``dsr_plane_writer.sv``, line 175)
+     - Survives, and no port can show it, as follows.
+
+In the cycle in which the queue of a closed plane has drained, this mutant
+steps ``write_word`` where the design holds it. ``written_rows`` still becomes
+``PLANE_ENDED`` and ``closing`` still falls, because the change lies in the
+logic of ``write_word`` alone. The plane writer reads ``write_word`` only in
+``row_written`` and in the bank write address, and both take effect only with
+a pop, which needs a word in the queue. A word enters the queue only with a
+beat of an open plane, and the first beat of the next plane sets
+``write_word`` to 0 in the same cycle. That beat cannot come before the drain,
+because the close withdraws ``pix_credit``, the writer gives none while
+``closing`` is set, and a segment reaches a lane only on its credit (assertion
+``segment_on_credit``, checked in every RTL run). A plane that a close begins
+and ends alone pushes no word and leaves ``write_word`` as it is. Until the
+next plane the write enable of every bank is low, so the mutant changes only
+the address pins of idle SRAM write ports. Sign-off sets such a mutant aside
+when its analysis of the RAM pins finishes in time, which it did not here.
+
 Open misses
 -----------
 
@@ -414,10 +554,10 @@ No run above fails on the current design. Run ``two_closes`` failed on the
 RTL before commit ``b75b4ac`` (``model_check.rst``, M-5).
 
 In release 1.1, an RTL fault that changes only ``METAL``, or holds a bit of
-``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on IHP, because
-those bits are 0 there. It would show only at the first metal change. The
-own check ``revision-ties`` reads the tie connections of the layout, which
-covers the layout side but not a fault in the RTL's decode of those bits.
+``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on the IHP part,
+because those bits are 0 there. The field-bit builds catch such faults in the
+RTL's read of ``REVISION``, and the own check ``revision-ties`` reads the tie
+connections of the layout.
 
 Running
 -------
@@ -435,6 +575,18 @@ runs and ``+test=revision``. ``make bench-eco-sky130`` runs
 ``+kit=sky130`` on the sky130 RTL under ``build/tb11/sky130/``. It is one of
 the own checks of release 1.1, with the bad inputs ``bench-eco-kit-bad`` and
 ``bench-eco-revision-bad`` (``checks.rst``).
+
+``make bench-eco-mutants-bad`` applies each edit listed in
+``tests/cases/mutants/mutants.txt`` to a copy of the 1.1 sources, builds the
+testbench in Verilator and passes only when the listed run fails with the
+listed message. ``make bench-revision-builds`` runs the four field-bit builds
+and ``make bench-revision-builds-bad`` the seven faults on each of them, both
+under ``build/tb11/revision_builds/``. The bad target also stops on a run
+that fails without a wrong ``REVISION`` read, such as a copy that does not
+compile. ``make bench-revision-metal`` runs the twelve sign-off runs with
+``+revision=00000101`` on a wrapper with ``METAL`` 1. All twelve passed at
+commit ``82df03c``, in the simulator and with ``BENCH_REVISION_ENGINE=bench``
+in Verilator.
 
 ``make model-formal-bench-bad`` applies ``tests/cases/one_close/extra_close.sed``
 to a copy of the testbench, which forces ``pix_close`` of lane 1 high for one
