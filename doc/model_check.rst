@@ -360,7 +360,7 @@ Findings
 M-1 to M-6 are faults that a counterexample showed, M-7 and M-8 points that
 the models had to decide. Each names the test that should cover it, in the
 terms of the testbench runs of ``verification.rst``. Every test named below is
-now in the testbench and passes.
+now in the testbench and passes, apart from run ``dropped_first`` of M-5.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +380,19 @@ now in the testbench and passes.
      - already so in the lane; the specification now says that
        ``pix_close`` withdraws the credit (commit ``609f5af``)
    * - M-5
-     - fixed in the top (commit ``b75b4ac``). After a close the held
-       ``cam_first`` now waits for every lane's credit, which a lane gives
-       only with no close pending, as the rule ``CLOSE_WAITS_ALL_LANES`` of
-       the Murphi model. The earlier rule, lane 0's credit alone, lets lane 3
-       receive a second close (`Formal check of the one-close bound`_). The
-       bound is proved for lanes 0 to 2, and undecided for lane 3 within the
-       600 s limit, which stays open. Every RTL run asserts it
-       (``one_close_pending``), and testbench run ``two_closes`` is the
-       stream that broke it.
+     - open. Commit ``b75b4ac`` made a held ``cam_first`` after a close wait
+       for every lane's credit, which a lane gives only with no close
+       pending, where lane 0's credit alone had let lane 3 receive a second
+       close. A held ``cam_first`` that no stack takes is still let go
+       without any credit, and the plane of the next stack then begins on
+       lane 0's credit, so lane 3 can still receive a second close
+       (`Dropped cam_first`_). The bound is proved for lanes 0 to 2 and fails
+       for lane 3. The Murphi model's rule ``CLOSE_WAITS_ALL_LANES`` asks for
+       every lane's credit before any plane that follows a close. Every RTL
+       run asserts the bound (``one_close_pending``). Testbench run
+       ``two_closes`` is the stream that broke the earlier rule and passes,
+       and run ``dropped_first`` (``make model-formal-lane3-bench``) breaks
+       the current one.
    * - M-6
      - specification: where the 8 cycles are counted from, and that they
        apply to the ``cam_first`` of a new stack after a short last plane
@@ -723,8 +727,13 @@ times are the whole task, including the model build of about 30 s.
      - 45 s of pdr
    * - ``lane3``
      - abc pdr
-     - undecided, ``DONE (TIMEOUT, rc=8)`` at the 600 s limit
+     - undecided, ``DONE (TIMEOUT, rc=8)`` at the 600 s limit, and at
+       3,000 s in a longer run
      - 600 s
+   * - ``lane3`` by ``model-formal-lane3``
+     - smtbmc yices, k-induction of length 8 with six lemmas
+     - no proof, the induction step fails (`Induction of lane 3`_)
+     - 26 s
    * - ``monitor``
      - smtbmc z3, k-induction of length 4
      - proved
@@ -734,10 +743,12 @@ times are the whole task, including the model build of about 30 s.
      - both covers reached, in steps 89 and 91
      - 85 s
 
-``make model-formal`` took 10 minutes, most of it in ``lane3``. With the wait
-after ``pix_close`` cut to 6 cycles (``model-formal-bad``), ``lane1`` fails
-with a counterexample of 121 steps in 66 s. A wait of 7 cycles still proves
-for lane 1.
+``make model-formal`` runs lane 3 by induction and no longer by abc pdr. At
+commit ``0c8010c`` it took 120 s and failed on lane 3 alone. Under the release
+rule of commit ``b75b4ac`` a wait of 6 cycles after ``pix_close`` still proves
+for lane 1, in 63 s. With the wait cut to 5 cycles (``model-formal-bad``,
+commit ``0548464``), ``lane1`` fails with a counterexample of 119 steps in
+72 s.
 
 Lane 3
 ~~~~~~
@@ -768,9 +779,139 @@ and 2 only. The stream is now testbench run ``two_closes``, which fails on
 the earlier RTL with ``one_close_pending`` in lane 3's plane writer and passes
 with the fix. The shortest counterexample of the formal model contained a
 whole plane, at least 4,096 beats, which no engine reached. With the fix,
-abc pdr still finds no invariant for lane 3 within 600 s, and a run of the
-same task with a limit of 3,000 s also ended with ``DONE (TIMEOUT, rc=8)``,
-so the proof of lane 3 is open.
+abc pdr found no invariant for lane 3 within 600 s, and a run of the same task
+with a limit of 3,000 s also ended with ``DONE (TIMEOUT, rc=8)``. There is no
+such invariant, because the fix leaves a second way to a merged close in lane
+3, which the induction below found (`Dropped cam_first`_).
+
+Induction of lane 3
+~~~~~~~~~~~~~~~~~~~
+
+``model/formal/one_close_induction.sby`` runs k-induction with smtbmc and
+Yices on the model of lane 3 described under Model, which is lane 3 where the
+top connects it, with its own timing of ``pix_close``.
+``close_induction_scope.sv`` wraps ``one_close_scope`` with ``LANE`` set to 3
+and brings out the top's hold state, the top's ``pix_close`` register of the
+lane and the writer's credit. ``one_close_induction.sv`` asserts six lemmas
+beside the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemma
+     - in every state after reset
+   * - ``hold_stops_port``
+     - while a ``cam_first`` is held, ``cam_ready`` is low and the input
+       register holds no new beat
+   * - ``close_holds``
+     - ``close_held`` is set only while a ``cam_first`` is held
+   * - ``close_leaves_top``
+     - the top's ``pix_close`` register of the lane is set only in
+       ``HOLD_WAIT`` with ``wait_count`` at 7
+   * - ``close_reaches_writer``
+     - the writer's ``pix_close`` is set only in ``HOLD_WAIT`` with
+       ``wait_count`` at 6
+   * - ``waiting_without_credit``
+     - the writer gives no credit while ``empty_pending`` is set
+   * - ``waiting_until_release``
+     - ``empty_pending`` is set only while ``close_held`` is set
+
+The bound follows from these. A second close needs a new plane, and a plane
+that follows a close begins only after the held ``cam_first`` has been let go,
+which clears ``close_held``. If that release waits for lane 3's credit, lane 3
+has no close waiting by then.
+
+The base case checks all seven assertions in the first 8 steps after reset.
+The induction step assumes them in 8 consecutive steps from any state and
+checks them in the next. Each lemma is therefore proved before it is relied
+on, and nothing constrains the model beyond the reset in the first step, so a
+proof holds for the design as argued under Model. The lemmas name the top's
+registers and the writer's, so the proof rests on the top's release rule and
+on lane 3's position, and not on the plane writer being the same module in
+every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - make target
+     - result
+     - time
+   * - RTL at commit ``663ac50``
+     - ``model-formal-lane3``
+     - base case passes, the induction step fails on
+       ``waiting_until_release``
+     - 26 s
+   * - release rule from before commit ``b75b4ac``
+     - ``model-formal-lane3-bad``
+     - base case passes, the induction step fails on
+       ``waiting_until_release``
+     - 26 s
+
+The times include the model build of about 23 s. In the failing step of the
+RTL, the top lets go a held ``cam_first`` that no stack takes
+(``first_forward`` low). ``release_held`` asks for no credit in that case, so
+``close_held`` clears while lane 3 still holds a close. Once a start has
+arrived, the next ``cam_first`` begins its plane through the port
+(``first_now``), which asks for lane 0's credit only. The bad input
+``tests/cases/one_close/release_lane0_credit.sed`` puts the release rule from
+before commit ``b75b4ac`` into a copy of the distribution. That copy differs
+from the earlier file only by ``close_held``, which nothing reads but itself
+and an assertion. Its failing step lets go a ``cam_first`` that begins a
+plane, on lane 0's credit, which is the fault that commit ``b75b4ac`` fixed.
+A trace from reset to either failure holds a complete plane, so the base case
+cannot reach them, and the testbench decides. Because the RTL fails as well,
+the bad input tells the two rules apart only once the top's release rule
+changes.
+
+Dropped ``cam_first``
+~~~~~~~~~~~~~~~~~~~~~
+
+Testbench run ``dropped_first`` follows the failing step in the design.
+``make model-formal-lane3-bench`` adds it to a copy of the testbench with
+``tests/cases/one_close/dropped_first.sed`` and runs it with the close monitor
+bound. A stack of 2 planes begins with a complete plane that has no gap after
+row 63. Its second plane is cut at beat 1 by a ``cam_first`` that no stack
+takes, and the start of the next stack is written ``+offset`` cycles after the
+camera reaches row 63. The next two ``cam_first`` begin a plane and cut it at
+beat 1. At offsets 52 to 62 the start reaches the top while the cutting
+``cam_first`` is held.
+
+In the run at offset 56, lane 3 receives the first close in cycle 4779 with
+the 16 words of its row 63 segment queued. The top lets the held
+``cam_first`` go in cycle 4786 with lane 3's credit low, the next plane begins
+in cycle 4788, and its close reaches lane 3 in cycle 4791 with 4 words still
+queued. Every run at offsets 52 to 62 stops in Verilator on:
+
+.. code-block:: text
+
+   [46075000] %Error: dsr_plane_writer.sv:290: Assertion failed in isabela_dsr_tb.dut.u_lane3.u_plane_writer.one_close_pending: 'assert' failed.
+
+The simulator reports the same assertion and the close monitor's in lane 3 in
+the same cycle. At lower offsets the start arrives before the cutting
+``cam_first``, which then begins a plane and waits for every lane. The
+testbench's reference takes a register write at the acknowledge, 12 cycles
+after the top, so at offsets 44 to 50 it drops a ``cam_first`` that the top
+begins, and those runs fail in the comparison whatever the release rule is.
+From offset 64 the start also comes after the next ``cam_first``, which is
+dropped as well.
+
+Proposed fix, in the top: a held ``cam_first`` after a close waits for every
+lane's credit whether or not a stack takes it.
+
+.. code-block:: systemverilog
+
+   assign release_held = hold_state == HOLD_CREDIT && (close_held ? &credit : !first_forward || credit[0]);
+
+A lane's credit does not depend on whether the held ``cam_first`` begins a
+plane, so this wait ends whenever the wait for a ``cam_first`` that begins a
+plane ends. With this line in a copy of the distribution at commit
+``663ac50``, the induction proves all seven assertions in 25 s, and a length
+of 3 steps is enough. The twelve runs of ``mk/bench.mk`` and
+``dropped_first`` at offsets 52 to 62 then pass in Verilator, and
+``two_closes`` and ``dropped_first`` pass in the simulator. In the Murphi
+model a close holds until the next plane begins, and every way of beginning
+that plane asks for every lane's credit, which has the same effect.
 
 Running
 -------
@@ -785,8 +926,15 @@ sizes, and the make file derives the other runs from them.
 ``make model-formal`` (``mk/formal.mk``) runs the formal check under
 ``build/model/formal/``, prints each task's result lines and fails unless
 every task ends in PASS. A time-out or an unknown result is a failure.
-``FORMAL_LANES`` selects the lanes. ``make model`` runs it and
+``FORMAL_LANES`` selects the lanes. Lane 3 runs as ``make
+model-formal-lane3`` under ``build/model/formal_lane3/``, which passes only on
+a proof by k-induction. ``make model`` runs it and
 ``make model-formal-bench`` (``verification.rst``) before the Murphi models.
-``make model-formal-bad`` applies ``tests/cases/one_close/close_wait_6.sed``
+``make model-formal-bad`` applies ``tests/cases/one_close/close_wait_5.sed``
 to a copy of the pixel distribution and passes only when ``lane1`` fails with
-a counterexample. ``make model-formal`` fails while ``lane3`` is undecided.
+a counterexample. ``make model-formal-lane3-bad`` applies
+``tests/cases/one_close/release_lane0_credit.sed`` and passes only when the
+base case finds a counterexample or the induction step fails, never on a
+time-out. ``make model-formal-lane3-bench`` runs ``dropped_first`` at offsets
+52 to 62 in Verilator and in the simulator. ``make model-formal`` and ``make
+model-formal-lane3-bench`` fail until the top's release rule changes.
