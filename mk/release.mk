@@ -52,8 +52,9 @@ eco_check_vars := CHECKS_BUILD=$(ECO_OWN_CHECKS) ECO_CHECKS_BUILD=$(ECO_OWN_CHEC
   PORT_NETS_ECO_LOGS="$(eco_port_logs)"
 
 # the checks that 1.1 adds to 1.0's
-eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad port-nets port-nets-bad \
-  bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad
+eco_own_checks := revision-ties revision-ties-bad base-layers base-layers-bad full-layers full-layers-bad \
+  port-nets port-nets-bad bench-eco-sky130 bench-eco-kit-bad bench-eco-revision-bad \
+  bench-revision-builds bench-revision-builds-bad bench-eco-mutants-bad
 
 # sign-off of release 1.1, the lane first, since the top's levels check reads the lane's run
 .PHONY: signoff-eco-lane signoff-eco-top own-checks-eco
