@@ -24,7 +24,7 @@ metal_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(METAL_BUILD) DESIGN=isabela_dsr B
 metal_stage = $(call stage_run,isabela_dsr,$(METAL_BUILD),$(metal_env),$(1),$(2))
 
 .PHONY: metal-top metal-hashes reference-metal signoff-metal own-checks-metal metal
-metal-top: $(METAL_BUILD)/filled.gds $(METAL_BUILD)/final.png $(METAL_BUILD)/reports/metal_nets.txt
+metal-top: $(METAL_BUILD)/filled.gds $(METAL_BUILD)/final.png $(METAL_BUILD)/reports/metal_nets.txt $(METAL_BUILD)/reports/metal_masks.txt
 metal-hashes:
 
 # the bit's net moved to the tie-high cell, its wire removed
@@ -55,6 +55,15 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.hash
 $(METAL_BUILD)/reports/metal_nets.txt: $(METAL_BUILD)/final.odb eco/metal/flow/compare.py
 	$(call metal_stage,metal_compare,python3 eco/metal/flow/compare.py --before $(ECO_TOP_BUILD)/final.def \
 	  --after $(METAL_BUILD)/final.def --nets $@ --layers $(METAL_BUILD)/reports/metal_layers.txt)
+
+# the layers of the filled GDS that differ from 1.1's record, which are the masks the change needs
+$(METAL_BUILD)/reports/metal_masks.txt: $(METAL_BUILD)/filled.gds checks/full_layers.py runs/full_layers.csv
+	@mkdir -p $(@D)
+	@timeout 900 $(STREAM_PYTHON) checks/full_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --level dsr_lane=$(ECO_LANE_BUILD)/filled.gds --level isabela_dsr=$< --compare runs/full_layers.csv > $@.log 2>&1; \
+	  grep -qE '^(PASS|FAIL) full layers: ' $@.log || { cat $@.log; echo "metal-top: the layer comparison did not finish" >&2; exit 1; }
+	@grep -E '^(FAIL|PASS) ' $@.log | grep -vE '^PASS (dsr_lane|isabela_dsr) ' > $@
+	@cat $@
 
 # the 1.1 lane and the kit's cells merged into the DEF, and fill made again on every layer
 metal_lef = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(top_macros:%=$(kit_sram)/lef/%.lef) $(metal_views)/dsr_lane.lef
@@ -93,6 +102,7 @@ $(METAL_BUILD)/synth.v: $(METAL_BUILD)/synth.hash
 # Sign-off of the changed top. The lanes are 1.1's, so their sign-off is 1.1's (make signoff first).
 signoff-metal: metal-top reference-metal
 	@test -s $(ECO_SIGNOFF)/dsr_lane/report.json || { echo "signoff-metal: no 1.1 lane sign-off in $(ECO_SIGNOFF)/dsr_lane, run make signoff" >&2; exit 1; }
+	@mkdir -p $(METAL_SIGNOFF)
 	$(call signoff_whole,eco/metal/signoff/isabela_dsr.toml,$(METAL_SIGNOFF)/isabela_dsr)
 
 # the changed top's own checks: ties, base layers against 1.1's record, flat timing on its sign-off's extraction,
