@@ -17,7 +17,15 @@ Release 1.1 adds three checks of its layouts and one of its testbench.
 routed top, ``base-layers`` compares the layers below Metal1 of both levels
 with the release's record, and ``port-nets`` reports on the register port's
 nets and the channel they cross. ``bench-eco-sky130`` runs the 1.1
-testbench on the sky130 RTL.
+testbench on the sky130 RTL. ``full-layers`` compares every layer of both
+levels' filled GDS with release 1.1's record, and ``make handoff`` runs it
+before it reissues the views.
+
+The metal-only change of run T7 (``runs/T7.rst``) has its own target,
+``make own-checks-metal``, which runs ``revision-ties`` with ``METAL`` 1,
+``base-layers`` against 1.1's record, ``flat-timing`` on T7's sign-off
+extraction with L6's, and ``cycle-match`` of T7's routed netlist against the
+sky130 reference of the 1.1 RTL, with output in ``build/own_checks_metal/``.
 
 ``make own-checks`` runs every check and every bad input, each in its own
 make, prints one line a target with its time and ends with the number of
@@ -816,6 +824,30 @@ compared. A GDS that cannot be read, lacks its top cell or uses a cell it
 does not define, a level that draws no base layer, and a record without its
 first line or header or with a row that cannot be read fail the check.
 
+Full layers
+-----------
+
+``make full-layers`` compares every layer of both levels of release 1.1
+with the release record ``runs/full_layers.csv``, so that a rebuild that
+changes metal, fill, pins or text is caught where ``base-layers`` covers
+only the layers below Metal1. It reads the same two filled GDS with
+``checks/full_layers.py``, which takes the digest of ``base-layers`` for
+every layer and datatype that the level's hierarchy draws, fill, pin, text
+and boundary layers included. The five base-layer rows of the record
+therefore equal those of ``runs/base_layers.csv``. Text strings, positions,
+sizes and alignments are covered, while cell names and GDS properties (net
+and instance names on shapes) are not.
+
+``make full-layers-record`` writes the record, 40 layers of the lane and 47
+of the top for release 1.1, and is run only when a release is cut. The check
+passes on exit 0 with the line ``PASS full layers``, when every recorded
+layer of every level is drawn with its shape count and checksum, every drawn
+layer is in the record and every level was given a layout. It fails in the
+cases of ``base-layers`` and also on a GDS whose top cells are not the level
+alone. ``ECO_LANE_BUILD`` and ``ECO_TOP_BUILD`` point it at another build,
+which is how ``metal_masks.txt`` of run T7 lists the layers that a metal-only
+change alters.
+
 Register port nets
 ------------------
 
@@ -1036,6 +1068,29 @@ must change exactly one of ``eco/rtl/common/dsr_register_file.sv`` and
      - a record with a row of nSD copied from the lane's Activ
      - nSD in the record but not drawn
    * - ``base-layers-bad``
+     - none
+     - both layouts compared without the top's
+     - the top in the record but given no layout
+   * - ``full-layers-bad``
+     - ``full_layers/move_wire.py``
+     - the lane's GDS with its lowest, then leftmost, Metal2 path of the top
+       cell moved by the kit's 0.005 um grid
+     - checksum of the lane's Metal2, and no other layer
+   * - ``full-layers-bad``
+     - none
+     - the lane's GDS cut after its first 1,000,000 bytes
+     - the lane's GDS cannot be read
+   * - ``full-layers-bad``
+     - ``full_layers/add_top.py``
+     - the lane's GDS with a second top cell holding one Metal2 box
+     - top cells besides ``dsr_lane``
+   * - ``full-layers-bad``
+     - ``full_layers/missing_layer.sed``, ``extra_layer.sed``
+     - a record without the lane's Metal2 row, and one with a TopMetal2 row
+       added to the lane
+     - Metal2 drawn but not in the record, and TopMetal2 in the record but
+       not drawn
+   * - ``full-layers-bad``
      - none
      - both layouts compared without the top's
      - the top in the record but given no layout
@@ -1321,7 +1376,8 @@ The bad case ``hold_margin`` adds 0.1 ns to the hold uncertainty and fails
 flat timing at 1.1 by 6 ps only, since the worst func hold at fast is
 +0.094 ns. On the router's own extraction, which the 1.1 checks read before
 ``CHECK_SIGNOFF`` named 1.1's sign-off folder, the same case passed at
-+0.014 ns and was not caught.
++0.014 ns and was not caught. From commit ``c1c4377`` the case adds 0.2 ns in both modes and is run on
+both extractions (flat timing, bad cases above).
 
 What the checks leave out
 -------------------------
@@ -1372,4 +1428,8 @@ What the checks leave out
   agree with any log.
 * Release 1.1 benches: the sky130 RTL in three runs only. The IHP RTL reads
   0 in every bit of ``METAL`` and in bits 3 to 1 of ``KIT``, so a fault that
-  holds one of these bits at 0 reads the same there (``verification.rst``).
+  holds one of these bits at 0 reads the same there. The four field-bit
+  builds of ``make bench-revision-builds`` cover such faults in the RTL's
+  read of the field (``verification.rst``).
+* Full layers: shapes and texts only, not cell names or GDS properties. The
+  checksum follows the hierarchy, as for the base layers.

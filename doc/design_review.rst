@@ -9,7 +9,8 @@ made after the first RTL was written, and cover changes to the architecture
 (stacks and ``pix_close``). Row R-4 comes from the formal check of the
 one-close bound and changes the framing rule after a close. Rows DR-12 to
 DR-15 come from the review of the release 1.1 plan (revision register and
-spare cells by a functional ECO). The run that gives a figure is named in
+spare cells by a functional ECO), and rows DR-16 to DR-20 from the review of
+the plan for a metal-only change on release 1.1 and hand-off 1.1.1. The run that gives a figure is named in
 ``runs/README.rst``.
 
 .. list-table::
@@ -183,8 +184,8 @@ spare cells by a functional ECO). The run that gives a figure is named in
      - After a close the held ``cam_first`` waits for every lane's credit,
        which a lane gives only with no close pending (commit ``b75b4ac``).
      - testbench run ``two_closes``; assertion ``one_close_pending`` in
-       every RTL run; formal proof for lanes 0 to 2, undecided for lane 3
-       (``model_check.rst``, M-5)
+       every RTL run; formal proof for lanes 0 to 2. The fix is incomplete
+       for lane 3 (row DR-16).
    * - DR-12
      - The ECO's base was to be rebuilt from a worktree of the release 1.0
        commit. A depth-1 clone or an exported tree lacks that commit, and
@@ -225,3 +226,64 @@ spare cells by a functional ECO). The run that gives a figure is named in
        and only new cells and the buffers that repair adds are placed, on
        sites that only fillers held.
      - ``[frozen]`` placement at both levels, cells moved 0 in runs L6 and T6
+   * - DR-16
+     - A proof of lane 3 that rests on its plane writer being the module of
+       lanes 0 to 2 would also prove the RTL from before ``b75b4ac``, where
+       lane 3 alone breaks the bound, because its last segment decides when
+       ``pix_close`` reaches it with words still queued.
+     - high
+     - The bound of lane 3 is decided on lane 3's own model by k-induction
+       with six lemmas proved in the same induction, and the release rule
+       from before ``b75b4ac`` is kept as the proof's bad input. The
+       induction fails on the current RTL: a held ``cam_first`` that no
+       stack takes is let go without every lane's credit, and lane 3 can
+       receive a second close. The fix of R-4 is therefore incomplete. The
+       corrected release rule proves in a scratch copy and is in no release.
+     - ``make model-formal-lane3`` (fails, listed in ``signoff/pending``),
+       ``model-formal-lane3-bad``, testbench run ``dropped_first``
+       (``make model-formal-lane3-bench``, fails in lane 3)
+       (``model_check.rst``, M-5)
+   * - DR-17
+     - The tie pair of ``REVISION`` bit 8 stands among the register port's
+       nets, and the router moves neighbours. A neighbour 20 ps slower would
+       leave sign-off's hold at fast in ``shift`` near +0.018 ns while flat
+       timing, +0.013 ns at 1.1, went negative, and a metal-only change can
+       add no hold buffer.
+     - medium
+     - Flat timing of the changed top on its own sign-off's extraction at
+       both corners in both modes, with the rerouted neighbours named.
+     - run T7: one neighbour rerouted (``net3718``, the D net of
+       ``read_data[30]``), flat timing as at 1.1 (``runs/T7.rst``)
+   * - DR-18
+     - With a value and its complement, bits 1 and 3 of a field always read
+       alike, so a read mux that swaps them passes (0x0505, then 0x0A0A).
+     - medium
+     - Four test builds of the wrapper in which field bit k is 1 in build j
+       when bit j of k+1 is 1, so that each bit has a pattern of its own,
+       never all 0 or all 1 (0x0505, 0x0606, 0x0708, 0x0800).
+     - ``make bench-revision-builds`` and ``bench-revision-builds-bad``
+       (seven faults, bits held at 0 or 1 and swaps, each caught)
+       (``verification.rst``)
+   * - DR-19
+     - The hold-margin bad case of the flat timing check failed by 6 ps on
+       sign-off's extraction and passed at +0.014 ns on the router's, to
+       which the check fell back without failing when sign-off's copy was
+       of another layout.
+     - medium
+     - The case adds 0.2 ns of hold uncertainty in both modes and fails by
+       at least 86 ps on either extraction. Flat timing reads only
+       sign-off's extraction of the same DEF and stops otherwise.
+     - ``make flat-timing-bad`` (``hold_margin`` on both extractions,
+       ``other_layout``, ``no_layout``) (``checks.rst``)
+   * - DR-20
+     - The reissue rebuilds 1.1 from the checkout. A change in the shared
+       ECO scripts or the router would alter 1.1's metal, which the
+       base-layer record, sign-off and the read-back, all of that same
+       rebuild, would not see.
+     - medium
+     - ``runs/full_layers.csv`` holds a checksum of every layer of both
+       levels' filled GDS of release 1.1. ``make handoff`` starts only when
+       the rebuild equals it, and the manifest names hand-off 1.1.1.
+     - own checks ``full-layers`` (in ``make signoff`` and ahead of
+       ``make handoff``) and ``full-layers-bad`` (one Metal2 wire moved by
+       5 nm)

@@ -661,6 +661,44 @@ Coordinates are the cells' lower left corners in each level's own outline.
 The centre of the east FIFO stack lies on a FIFO macro, so its group stands on
 the nearest free sites east of it.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed database of the release it
+changes, built from the checkout, and touches only connections. The path was
+qualified on the 1.1 top by run T7 (``runs/T7.rst``), which raises ``METAL``
+to 1 by moving ``REVISION`` bit 8 from ``u_metal0_low`` to ``u_metal0_high``.
+Its scripts in ``eco/metal/`` are the pattern for a fix:
+
+#. ``eco/metal/flow/edit.tcl`` finds the cells and nets by query, clears
+   ``dont_touch`` on the cells it edits (every revision tie and spare cell
+   carries it), disconnects and connects pins, sets ``dont_touch`` again and
+   destroys the wires of each net whose pins changed. No cell is added,
+   removed, moved or resized, and the fillers stay.
+#. ``eco/flow/common/route.tcl`` routes the nets without wires in an
+   incremental session. The router moves a neighbour only where a new wire
+   needs its room, and it leaves no marker or antenna violation.
+#. ``eco/metal/flow/finish.tcl`` writes the database, netlist and DEF, and
+   extracts both corners. The GDS is merged with the release's lane and the
+   metal fill is made again.
+#. ``eco/metal/flow/compare.py`` lists the nets whose connections or wires
+   differ from the release and the wire and vias of each layer, and the
+   layer comparison with ``runs/full_layers.csv`` lists the masks that
+   changed. The base layers must equal the release record.
+
+A fix that uses spare cells also moves each used input from its group's tie
+cell to the fix's own net, and raises ``METAL`` in the same change by moving
+the next bits' nets in the same way, so that software can tell the layouts
+apart. The change is signed off with its own configuration, like
+``eco/metal/signoff/isabela_dsr.toml``: the locked limits, the release's RTL
+with the fix and the new ``METAL`` value as reference, and ``[frozen]``
+against the release's DEF keeping ``base_layers``, placement, pins, outline
+and clock tree with no exception. Because a metal-only change can add no
+hold buffer, flat timing on the change's own extraction must hold at every
+corner in both modes, and a hold miss is mended by routing. T7 changed the
+masks of Metal1, Via1, Metal2, Via2 and Metal3 with its fill, and no timing
+figure moved by more than a picosecond.
+
 sky130 reference
 ----------------
 
@@ -695,12 +733,19 @@ Not checked
   one extraction of each level scaled for each corner.
 * Capture cycles, the SRAMs and the clock gates' function outside shift are
   not simulated. The scan check only shifts the chains.
-* The one-close bound of the lanes (``model_check.rst``, M-5). After a close
-  the top holds the next plane's first beat until every lane gives credit, so
-  each lane holds at most one close. The bound is proved formally for lanes 0
-  to 2. For lane 3 the proof ends undecided within its 600 s limit, and the
-  bound rests there on the RTL assertion ``one_close_pending``, which every
-  RTL run checks, and on testbench run ``two_closes``.
+* The one-close bound of the lanes is a known fault of releases 1.0 and 1.1
+  in lane 3 (``model_check.rst``, M-5). After a close the top holds the next
+  plane's first beat until every lane gives credit, but it lets a held
+  ``cam_first`` that no stack takes go without that credit. When such a
+  ``cam_first`` cuts a plane short, a start command reaches the top while it
+  is held (a window of about ten cycles), and the camera then cuts the next
+  plane short as well, that plane's close can reach lane 3 while lane 3 still
+  holds the first one. The closes merge, and lane 3 counts one plane fewer
+  than the top from then on. The induction proof of
+  ``make model-formal-lane3`` fails on this path, and testbench run
+  ``dropped_first`` (``make model-formal-lane3-bench``) shows it in the
+  design. The fix, a release rule that waits for every lane's credit whenever
+  a close is held, is in no release.
 * The sky130 reference is not timed.
 * The block holds about 71,300 placed instances (15,890 a lane and 7,749 at
   the top) against the plan's estimate of about 81,000, because the control

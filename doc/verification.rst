@@ -550,8 +550,23 @@ when its analysis of the RAM pins finishes in time, which it did not here.
 Open misses
 -----------
 
-No run above fails on the current design. Run ``two_closes`` failed on the
-RTL before commit ``b75b4ac`` (``model_check.rst``, M-5).
+No run of the sign-off list above fails on the current design. Run
+``two_closes`` failed on the RTL before commit ``b75b4ac`` (``model_check.rst``,
+M-5).
+
+Run ``dropped_first`` fails on the current design, in releases 1.0 and 1.1.
+It cuts a plane with a ``cam_first`` that no stack takes and writes a start
+while that beat is held, and at offsets 52 to 62 the plane writer's
+assertion ``one_close_pending`` fires in lane 3. The run is added to a copy of
+the testbench by ``make model-formal-lane3-bench`` and is not in the sign-off
+list, whose twelve runs are the most that the sign-off command accepts. It
+stays as a listed miss until a release changes the top's release rule
+(``model_check.rst``, M-5).
+
+The reference model takes a register write at the acknowledge, 12 cycles
+after the top does. A start written within that window of a ``cam_first``
+makes the reference disagree with the design, so runs ``dropped_first`` at
+offsets 44 to 50 fail in the comparison whatever the release rule is.
 
 In release 1.1, an RTL fault that changes only ``METAL``, or holds a bit of
 ``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on the IHP part,
