@@ -1379,6 +1379,45 @@ flat timing at 1.1 by 6 ps only, since the worst func hold at fast is
 +0.014 ns and was not caught. From commit ``c1c4377`` the case adds 0.2 ns in both modes and is run on
 both extractions (flat timing, bad cases above).
 
+Run OC4 is ``make own-checks-eco`` in the reissue run of hand-off 1.1.1, a
+``git clone --depth 1`` of commit ``e2a8db2`` (``runs/release_1.1.1.rst``).
+It read the rebuilt 1.1 layouts, whose ``filled.gds`` begin ``4cb350b67a8c``
+(lane) and ``567f4fb2ea8a`` (top) as in OC3, and all 32 targets passed. The flat
+timing check read sign-off's extraction at both corners. The targets added since OC3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - seconds
+     - figures
+   * - ``flat-timing-bad``
+     - 106.9
+     - ``hold_margin`` caught at -0.106 and -0.187 ns (``func``, ``shift``)
+       on sign-off's extraction and at -0.086 and -0.191 ns on the
+       router's; ``other_layout`` and ``no_layout`` stopped
+   * - ``full-layers``
+     - 10.6
+     - 87 layers of both levels equal to ``runs/full_layers.csv``
+   * - ``full-layers-bad``
+     - 63.7
+     - every case caught, the moved wire on the lane's Metal2 alone
+   * - ``bench-revision-builds``
+     - 12.7
+     - 0x0505, 0x0606, 0x0708 and 0x0800 read as built
+   * - ``bench-revision-builds-bad``
+     - 50.4
+     - 7 faults, each caught by at least one build
+   * - ``bench-eco-mutants-bad``
+     - 127.4
+     - the walker's ``u_start[3]`` stuck at 0 fails run ``geometry``
+
+Run OC5 is ``make own-checks-metal`` of run T7 in the same clone. All four
+targets passed: ``revision-ties`` read 0x0000_0101, ``base-layers`` equalled
+1.1's record, ``flat-timing`` gave OC4's figures to the picosecond on T7's
+own extraction, and ``cycle-match`` matched T7's routed netlist with the
+sky130 reference.
+
 What the checks leave out
 -------------------------
 

@@ -776,6 +776,9 @@ must be rebuilt after any change to either level's layout, because
      - the hand-off checks on views with faults, each of which must fail
    * - ``make cycle-match``
      - the cycle match against the sky130 reference
+   * - ``make metal``
+     - after ``make signoff``, the metal-only change of run T7 in
+       ``build/metal/``, its sign-off and own checks
 
 ``make handoff`` makes the sky130 reference itself when it is missing or
 older than the RTL. ``HANDOFF_DIR`` sets the output folder

@@ -141,10 +141,25 @@ their own in this folder.
      - 1,049 gcell edges, 3,235 tracks (T5's global route)
      - 0, and 0 from the kit's deck with density
      - 141,676
+   * - T7
+     - top
+     - e2a8db2
+     - metal-only change on T6, whole sign-off with ``[frozen]`` base
+       layers, SIGNOFF PASS; a qualification, not a release
+     - +1.265
+     - 0
+     - +0.038 (fast, shift)
+     - T5's global route
+     - 0, and 0 from the kit's deck with density
+     - 141,676
 
 L6 and T6 are release 1.1: the routed layouts of L5 and T5 with spare cells
 and, at the top, the ``REVISION`` patch added by a functional ECO, which
 routes only the changed nets, so their global route is that of L5 and T5.
+
+T7 moves ``REVISION`` bit 8 of T6 from its tie-low to its tie-high cell and
+routes that net again, with one neighbour moved (``T7.rst``). Its cells,
+fillers and base layers are T6's.
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
