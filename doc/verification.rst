@@ -529,7 +529,8 @@ mutants`` at commit ``82df03c`` catches 29 of 30 and 20 of 20.
    * - ``queue_drained`` stuck at 0 as the condition of
        ``written_rows <= PLANE_ENDED;``, in the logic of ``write_word``
        (``dsr_plane_writer.sv``, line 175)
-     - Survives, and no port can show it, as follows.
+     - Survives. A formal proof shows that no port of the lane can show it
+       (``make model-formal-queue``).
 
 In the cycle in which the queue of a closed plane has drained, this mutant
 steps ``write_word`` where the design holds it. ``written_rows`` still becomes
@@ -541,11 +542,105 @@ beat of an open plane, and the first beat of the next plane sets
 ``write_word`` to 0 in the same cycle. That beat cannot come before the drain,
 because the close withdraws ``pix_credit``, the writer gives none while
 ``closing`` is set, and a segment reaches a lane only on its credit (assertion
-``segment_on_credit``, checked in every RTL run). A plane that a close begins
-and ends alone pushes no word and leaves ``write_word`` as it is. Until the
-next plane the write enable of every bank is low, so the mutant changes only
-the address pins of idle SRAM write ports. Sign-off sets such a mutant aside
-when its analysis of the RAM pins finishes in time, which it did not here.
+``segment_on_credit``). A plane that a close begins and ends alone pushes no
+word and leaves ``write_word`` as it is. Until the next plane the write enable
+of every bank is low, so the mutant changes only the address pins of idle SRAM
+write ports. Sign-off sets such a mutant aside when its analysis of the RAM
+pins finishes in time, which it did not here.
+
+``model/formal/queue_drained.sby`` proves this with SBY on the model of the
+one-close bound (``model_check.rst``), with the same clock gates, cut units and
+one clock edge every two solver steps. ``tests/cases/queue_drained/write_word_step.sed``
+makes a copy of the plane writer with the mutant, which is placed beside the
+lane's own writer on the same inputs. The proof has two parts.
+
+* Task ``lane`` leaves the lane's ports and the gather scheduler's outputs
+  free and assumes the writer's input checks ``segment_on_credit`` and
+  ``close_without_beat``. It proves by k-induction that in every state after
+  reset both writers drive the same ``pix_credit``, ``written_plane``,
+  ``written_rows`` and bank write enables, and the same bank address and
+  data whenever a bank is written.
+* Tasks ``top0`` to ``top3`` prove with abc pdr that both assumptions hold
+  at each lane under the pixel distribution, with no assumption beyond the
+  reset.
+
+The lane reads nothing else of its plane writer, and an SRAM ignores its write
+address while its enable is low, so the lane's ports are the same with and
+without the mutant. The induction needs the lemmas below, which are asserted
+beside the outputs and proved in the same induction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemma
+     - in every state after reset
+   * - ``control_match``
+     - every register of the two writers other than ``write_word`` and the
+       queue entries is equal
+   * - ``words_differ_idle``
+     - the two ``write_word`` differ only while the queue is empty and no
+       plane is open
+   * - ``closing_without_credit``
+     - while ``closing`` is set, ``pix_credit`` and ``plane_open`` are low
+   * - ``credit_on_empty_queue``
+     - ``pix_credit`` is set only with an empty queue, and inside a plane
+       only between segments
+   * - ``segment_queue_bound``
+     - inside a segment the queue holds at most ``receive_beat`` + 1 words
+   * - ``queue_within_depth``
+     - the queue holds at most 17 words
+   * - ``pointers_in_range``
+     - ``queue_head`` and ``queue_tail`` are below 9
+   * - ``tail_after_words``
+     - ``queue_tail`` lies as many entries past ``queue_head`` as the queued
+       words occupy
+   * - ``live_beats_match``
+     - the two copies hold the same beat in every entry that holds a queued
+       word
+
+The queue entries have no reset, so the copies may differ in entries that hold
+no queued word. Two cover tasks show that the model is not empty. In ``reach``
+the mutant's ``write_word`` differs from the design's (``mutant_acts``), and
+in ``top_reach`` a close and a segment reach lane 1's writer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - engine
+     - result
+     - time
+   * - ``lane``
+     - smtbmc yices, k-induction of length 4
+     - proved
+     - 26 s
+   * - ``top0`` to ``top3``
+     - abc pdr
+     - proved
+     - 8 to 19 s of pdr
+   * - ``reach``
+     - smtbmc yices, cover to 40 steps
+     - ``mutant_acts`` reached in step 11
+     - 25 s
+   * - ``top_reach``
+     - smtbmc yices, cover to 80 steps
+     - close reached in step 13, segment in step 43
+     - 24 s
+
+The times are whole tasks, including a model build of about 24 s. The whole
+target took 1 minute 57 seconds with two jobs. abc pdr on the miter without
+the lemmas found no invariant within 600 s and reached frame 37.
+
+``make model-formal-queue-bad`` runs two bad inputs, which must each end in a
+counterexample at the writer's outputs. Task ``credit_free`` drops
+``segment_on_credit``. A plane then begins while the close of the previous
+one drains, the drain steps that plane's ``write_word`` in the mutant, and
+``write_port_match`` fails in step 15 when the plane's next word goes to bank
+address 3 in place of 2. Task ``rows_held`` uses
+``tests/cases/queue_drained/written_rows_held.sed``, which holds
+``queue_drained`` at 0 in the logic of ``written_rows``, and ``ports_match``
+fails in step 11 because the closed plane never counts as ended. Both run
+smtbmc to 20 steps and take 35 s.
 
 Open misses
 -----------
@@ -602,6 +697,13 @@ compile. ``make bench-revision-metal`` runs the twelve sign-off runs with
 ``+revision=00000101`` on a wrapper with ``METAL`` 1. All twelve passed at
 commit ``82df03c``, in the simulator and with ``BENCH_REVISION_ENGINE=bench``
 in Verilator.
+
+``make model-formal-queue`` runs the proof of the ``queue_drained`` mutant
+under ``build/model/queue_drained/`` and passes only when every task passes,
+with the k-induction of ``lane`` and abc pdr of each top task reported as
+proofs and every cover reached. A time-out or a failed induction step fails
+the target. ``make model-formal-queue-bad`` passes only when both of its tasks
+fail at the writer's outputs.
 
 ``make model-formal-bench-bad`` applies ``tests/cases/one_close/extra_close.sed``
 to a copy of the testbench, which forces ``pix_close`` of lane 1 high for one
