@@ -22,6 +22,7 @@ module close_induction_scope
   output logic [1:0]       hold_state,
   output logic [2:0]       wait_count,
   output logic             close_held,
+  output logic [LANES-1:0] credit,
   output logic             cam_ready,
   output logic             beat_fresh,
   output logic             lane_close,
@@ -54,6 +55,7 @@ module close_induction_scope
   assign hold_state = u_scope.u_pixel_distribution.hold_state;
   assign wait_count = u_scope.u_pixel_distribution.wait_count;
   assign close_held = u_scope.u_pixel_distribution.close_held;
+  assign credit = u_scope.u_pixel_distribution.credit;
   assign cam_ready = u_scope.u_pixel_distribution.cam_ready;
   assign beat_fresh = u_scope.u_pixel_distribution.beat_fresh;
 

@@ -1,6 +1,8 @@
 // Both tops make their own clock, one edge every two solver steps, because the RTL's clock
 // gates need the multiclock model. Every other input is free in every step.
-module one_close (
+module one_close #(
+  parameter bit WAIT_UNUSED = 1'b0
+) (
   input logic        rst_n,
   input logic        cam_valid,
   input logic [63:0] cam_data,
@@ -51,6 +53,9 @@ module one_close (
       one_close_pending: assert (!(close_arrives && close_waiting));
       second_close_while_closing: cover (close_arrives && close_with_first && closing);
       close_waits_alone: cover (close_waiting && !closing);
+      if (WAIT_UNUSED) begin
+        wait_unused: assert (!close_waiting);
+      end
     end
   end
 

@@ -17,6 +17,8 @@ module one_close_induction (
 
   localparam logic [1:0] HOLD_NONE = 2'd0;
   localparam logic [1:0] HOLD_WAIT = 2'd1;
+  localparam logic [1:0] HOLD_CREDIT = 2'd2;
+  localparam logic [3:0] CLOSE_WAIT = 4'd8;
 
   reg clk = 1'b0;
 
@@ -29,6 +31,7 @@ module one_close_induction (
   logic [1:0] hold_state;
   logic [2:0] wait_count;
   logic       close_held;
+  logic [3:0] credit;
   logic       cam_ready;
   logic       beat_fresh;
   logic       lane_close;
@@ -53,11 +56,26 @@ module one_close_induction (
     .hold_state    (hold_state),
     .wait_count    (wait_count),
     .close_held    (close_held),
+    .credit        (credit),
     .cam_ready     (cam_ready),
     .beat_fresh    (beat_fresh),
     .lane_close    (lane_close),
     .writer_credit (writer_credit)
   );
+
+  // release owed from the last cycle, cycles spent in HOLD_WAIT
+  logic       release_due = 1'b0;
+  logic [3:0] wait_cycles = 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_due <= 1'b0;
+      wait_cycles <= 4'd0;
+    end else begin
+      release_due <= hold_state == HOLD_CREDIT && &credit;
+      wait_cycles <= hold_state == HOLD_WAIT ? wait_cycles + 4'd1 : 4'd0;
+    end
+  end
 
   always @* begin
     if (rst_n) begin
@@ -74,6 +92,12 @@ module one_close_induction (
       // the waiting close of an unseen plane
       waiting_without_credit: assert (!close_waiting || !writer_credit);
       waiting_until_release: assert (!close_waiting || close_held);
+
+      // release bound
+      release_on_credit: assert (!release_due || hold_state == HOLD_NONE);
+      wait_counted: assert (hold_state != HOLD_WAIT || wait_cycles + 4'(wait_count) == CLOSE_WAIT - 4'd1);
+      wait_exact: assert (wait_cycles == 4'd0 || hold_state == HOLD_WAIT
+        || hold_state == HOLD_CREDIT && wait_cycles == CLOSE_WAIT);
     end
   end
 
