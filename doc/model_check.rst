@@ -360,7 +360,8 @@ Findings
 M-1 to M-6 are faults that a counterexample showed, M-7 and M-8 points that
 the models had to decide. Each names the test that should cover it, in the
 terms of the testbench runs of ``verification.rst``. Every test named below is
-now in the testbench and passes, apart from run ``dropped_first`` of M-5.
+now in the testbench and passes on the 1.2 RTL. Run ``dropped_first`` of M-5
+fails on the 1.0 and 1.1 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -380,19 +381,20 @@ now in the testbench and passes, apart from run ``dropped_first`` of M-5.
      - already so in the lane; the specification now says that
        ``pix_close`` withdraws the credit (commit ``609f5af``)
    * - M-5
-     - open. Commit ``b75b4ac`` made a held ``cam_first`` after a close wait
-       for every lane's credit, which a lane gives only with no close
-       pending, where lane 0's credit alone had let lane 3 receive a second
-       close. A held ``cam_first`` that no stack takes is still let go
-       without any credit, and the plane of the next stack then begins on
-       lane 0's credit, so lane 3 can still receive a second close
-       (`Dropped cam_first`_). The bound is proved for lanes 0 to 2 and fails
-       for lane 3. The Murphi model's rule ``CLOSE_WAITS_ALL_LANES`` asks for
+     - top, in release 1.2 (commit ``ca429c4``): a held ``cam_first`` after
+       a close waits for every lane's credit, whether or not a stack takes
+       it. Commit ``b75b4ac`` had made only a ``cam_first`` that begins a
+       plane wait, where lane 0's credit alone had let lane 3 receive a
+       second close. The 1.0 and 1.1 RTL keep the fault. There a held
+       ``cam_first`` that no stack takes is let go without any credit, the
+       plane of the next stack begins on lane 0's credit, and lane 3 can
+       receive a second close (`Dropped cam_first`_). The bound is proved
+       for all four lanes on the 1.2 RTL and fails for lane 3 on the 1.0 and
+       1.1 RTL. The Murphi model's rule ``CLOSE_WAITS_ALL_LANES`` asks for
        every lane's credit before any plane that follows a close. Every RTL
-       run asserts the bound (``one_close_pending``). Testbench run
-       ``two_closes`` is the stream that broke the earlier rule and passes,
-       and run ``dropped_first`` (``make model-formal-lane3-bench``) breaks
-       the current one.
+       run asserts the bound (``one_close_pending``). Testbench runs
+       ``two_closes`` and ``dropped_first`` pass on the 1.2 RTL, and
+       ``dropped_first`` fails on the 1.0 and 1.1 RTL.
    * - M-6
      - specification: where the 8 cycles are counted from, and that they
        apply to the ``cam_first`` of a new stack after a short last plane
@@ -654,7 +656,10 @@ still drains (``closing``) is allowed. It takes the one waiting place.
 Model
 ~~~~~
 
-``model/formal/one_close.sby`` reads the RTL from ``rtl/`` and runs SBY with
+``model/formal/one_close.sby`` reads the RTL from ``rtl/`` with the pixel
+distribution of release 1.2, ``build/r12/rtl/dsr_pixel_distribution.sv``,
+which ``make rtl-1.2`` writes from the 1.1 file and
+``eco/1.2/rtl/dsr_pixel_distribution.patch``. It runs SBY with
 ``multiclock on``, because the lane's flops sit behind clock gates. The clock
 has one edge every two solver steps. ``rst_n`` is low in the first step and
 free after it.
@@ -693,62 +698,91 @@ in the testbench before it is taken as a fault of the design. Lane 0's credit is
 so the proofs for lanes 1 and 2 do not rest on rule 2 delaying it. The check
 covers the functional mode only.
 
-Two more tasks support the property. ``monitor`` proves that the close
-monitor (``lane_close_monitor.sv``, see ``verification.rst``), which reads
-only the lane's ports, holds the same state as the plane writer for any
-input sequence. ``reach`` shows that the waiting place is used: lane 1 receives a
-close with ``pix_first`` while its first close still drains.
+More tasks support the property. ``monitor`` proves that the close monitor
+(``lane_close_monitor.sv``, see ``verification.rst``), which reads only the
+lane's ports, holds the same state as the plane writer for any input
+sequence. On the 1.2 RTL ``idle1`` and ``idle2`` prove that lanes 1 and 2
+never hold a waiting close (``wait_unused``, ``empty_pending`` low), so the
+bound holds there without the waiting place. Lane 3 still uses it, because a
+close with ``pix_first`` can reach it with row 63 of the previous plane
+queued (M-2), and testbench run ``two_closes`` does so. That state follows a
+complete plane, which no bounded cover reaches, so no formal cover shows the
+waiting place in use on the 1.2 RTL. On the 1.1 RTL ``reach`` shows that
+lane 1 uses it: lane 1 receives a close with ``pix_first`` while its first
+close still drains. Both covers are reached there through a held
+``cam_first`` that no stack takes and that is let go without lane 1's
+credit. ``idle1`` proves them unreachable on the 1.2 RTL, so ``reach`` runs
+with the 1.1 RTL only.
 
 Results
 ~~~~~~~
 
 SBY 0.68 with Yosys 0.69 and its built-in SystemVerilog front end, 4 tasks at
-a time. abc pdr finds an inductive invariant, so no depth applies to it. The
-times are the whole task, including the model build of about 30 s.
+a time (``FORMAL_JOBS=4``). abc pdr finds an inductive invariant, so no depth
+applies to it. The times are the whole task, including the model build of
+about 25 s, and for abc pdr the time of pdr itself in parentheses.
+``FORMAL_RTL=1.1`` runs the same tasks on the 1.0 and 1.1 file of the pixel
+distribution.
 
 .. list-table::
    :header-rows: 1
 
    * - task
      - engine
-     - result
-     - time
+     - 1.2 RTL
+     - 1.1 RTL
    * - ``lane0``
      - abc pdr
-     - proved
-     - 0.2 s of pdr
+     - proved, 26 s (0.2 s)
+     - proved, 25 s (0.2 s)
    * - ``lane1``
      - abc pdr
-     - proved
-     - 37 s of pdr
+     - proved, 27 s (1.3 s)
+     - proved, 57 s (32 s)
    * - ``lane2``
      - abc pdr
-     - proved
-     - 45 s of pdr
-   * - ``lane3``
-     - abc pdr
-     - undecided, ``DONE (TIMEOUT, rc=8)`` at the 600 s limit, and at
-       3,000 s in a longer run
-     - 600 s
+     - proved, 27 s (1.2 s)
+     - proved, 58 s (33 s)
    * - ``lane3`` by ``model-formal-lane3``
-     - smtbmc yices, k-induction of length 8 with six lemmas
-     - no proof, the induction step fails (`Induction of lane 3`_)
-     - 26 s
+     - smtbmc yices, k-induction of length 8 with six lemmas and the release
+       bound
+     - proved, 25 s
+     - no proof, the induction step fails on ``waiting_until_release``
+       (`Induction of lane 3`_), 30 s
+   * - ``idle1``
+     - abc pdr
+     - proved, 46 s (19 s)
+     - not run
+   * - ``idle2``
+     - abc pdr
+     - proved, 69 s (22 s)
+     - not run
    * - ``monitor``
      - smtbmc z3, k-induction of length 4
-     - proved
-     - 53 s
+     - proved, 49 s
+     - proved, 25 s
    * - ``reach``
      - smtbmc yices, cover to 120 steps
-     - both covers reached, in steps 89 and 91
-     - 85 s
+     - not run
+     - both covers reached, in steps 89 and 91, 90 s
 
-``make model-formal`` runs lane 3 by induction and no longer by abc pdr. At
-commit ``0c8010c`` it took 120 s and failed on lane 3 alone. Under the release
-rule of commit ``b75b4ac`` a wait of 6 cycles after ``pix_close`` still proves
-for lane 1, in 63 s. With the wait cut to 5 cycles (``model-formal-bad``,
-commit ``0548464``), ``lane1`` fails with a counterexample of 119 steps in
-72 s.
+``make model-formal`` passes on the 1.2 RTL in 100 s. With
+``FORMAL_RTL=1.1`` it fails on lane 3 alone after 119 s. abc pdr also proves
+lane 3 of the 1.2 RTL (task ``lane3`` of ``one_close.sby``) in 1.2 s of pdr,
+but ``make model-formal`` keeps the induction, which also proves the release
+bound.
+
+On the 1.2 RTL the bound no longer depends on the wait after ``pix_close``.
+abc pdr proves lanes 1 to 3 with ``CLOSE_WAIT`` cut to any value from 1 to
+5, and lanes 0 to 2 with a held ``cam_first`` let go at the end of the full
+wait without any credit. ``make model-formal-bad`` therefore makes both
+changes (``close_wait_5.sed`` and ``release_without_credit.sed``), and
+``lane1`` fails with a counterexample of 109 steps in 54 s. On the 1.1 RTL
+``close_wait_5.sed`` alone had failed ``lane1`` with a counterexample of 119
+steps (commit ``0548464``), through a ``cam_first`` that no stack takes. The
+wait itself is checked by the release bound (`Release bound`_). On the 1.1
+RTL ``idle1`` fails with a counterexample of 103 steps in 62 s
+(``make model-formal-idle-1.1-bad``).
 
 Lane 3
 ~~~~~~
@@ -778,11 +812,12 @@ the first close drains a segment of its own plane, which holds for lanes 1
 and 2 only. The stream is now testbench run ``two_closes``, which fails on
 the earlier RTL with ``one_close_pending`` in lane 3's plane writer and passes
 with the fix. The shortest counterexample of the formal model contained a
-whole plane, at least 4,096 beats, which no engine reached. With the fix,
-abc pdr found no invariant for lane 3 within 600 s, and a run of the same task
-with a limit of 3,000 s also ended with ``DONE (TIMEOUT, rc=8)``. There is no
-such invariant, because the fix leaves a second way to a merged close in lane
-3, which the induction below found (`Dropped cam_first`_).
+whole plane, at least 4,096 beats, which no engine reached. With the fix of
+commit ``b75b4ac``, abc pdr found no invariant for lane 3 within 600 s, and a
+run of the same task with a limit of 3,000 s also ended with
+``DONE (TIMEOUT, rc=8)``. There is no such invariant, because that fix leaves
+a second way to a merged close in lane 3, which the induction below found
+(`Dropped cam_first`_). Release 1.2 closes it.
 
 Induction of lane 3
 ~~~~~~~~~~~~~~~~~~~
@@ -791,9 +826,9 @@ Induction of lane 3
 Yices on the model of lane 3 described under Model, which is lane 3 where the
 top connects it, with its own timing of ``pix_close``.
 ``close_induction_scope.sv`` wraps ``one_close_scope`` with ``LANE`` set to 3
-and brings out the top's hold state, the top's ``pix_close`` register of the
-lane and the writer's credit. ``one_close_induction.sv`` asserts six lemmas
-beside the bound:
+and brings out the top's hold state and credit, the top's ``pix_close``
+register of the lane and the writer's credit. ``one_close_induction.sv``
+asserts six lemmas beside the bound:
 
 .. list-table::
    :header-rows: 1
@@ -821,7 +856,8 @@ that follows a close begins only after the held ``cam_first`` has been let go,
 which clears ``close_held``. If that release waits for lane 3's credit, lane 3
 has no close waiting by then.
 
-The base case checks all seven assertions in the first 8 steps after reset.
+The base case checks every assertion, including those of the release bound,
+in the first 8 steps after reset.
 The induction step assumes them in 8 consecutive steps from any state and
 checks them in the next. Each lemma is therefore proved before it is relied
 on, and nothing constrains the model beyond the reset in the first step, so a
@@ -837,32 +873,91 @@ every lane.
      - make target
      - result
      - time
-   * - RTL at commit ``663ac50``
+   * - 1.2 RTL
      - ``model-formal-lane3``
+     - proved, base case and induction step
+     - 25 s
+   * - 1.0 and 1.1 RTL
+     - ``model-formal-lane3-1.1-bad``, which runs ``model-formal-lane3``
+       with ``FORMAL_RTL=1.1``
      - base case passes, the induction step fails on
        ``waiting_until_release``
-     - 26 s
-   * - release rule from before commit ``b75b4ac``
+     - 30 s
+   * - release rule from before commit ``b75b4ac`` in the 1.2 RTL
      - ``model-formal-lane3-bad``
      - base case passes, the induction step fails on
        ``waiting_until_release``
      - 26 s
 
 The times include the model build of about 23 s. In the failing step of the
-RTL, the top lets go a held ``cam_first`` that no stack takes
+1.1 RTL, the top lets go a held ``cam_first`` that no stack takes
 (``first_forward`` low). ``release_held`` asks for no credit in that case, so
 ``close_held`` clears while lane 3 still holds a close. Once a start has
 arrived, the next ``cam_first`` begins its plane through the port
 (``first_now``), which asks for lane 0's credit only. The bad input
 ``tests/cases/one_close/release_lane0_credit.sed`` puts the release rule from
-before commit ``b75b4ac`` into a copy of the distribution. That copy differs
-from the earlier file only by ``close_held``, which nothing reads but itself
-and an assertion. Its failing step lets go a ``cam_first`` that begins a
-plane, on lane 0's credit, which is the fault that commit ``b75b4ac`` fixed.
-A trace from reset to either failure holds a complete plane, so the base case
-cannot reach them, and the testbench decides. Because the RTL fails as well,
-the bad input tells the two rules apart only once the top's release rule
-changes.
+before commit ``b75b4ac`` into a copy of the 1.2 distribution. That copy
+differs from the earlier file only by ``close_held``, which nothing reads but
+itself and an assertion. Its failing step lets go a ``cam_first`` that begins
+a plane, on lane 0's credit, which is the fault that commit ``b75b4ac``
+fixed. A trace from reset to either failure holds a complete plane, so the
+base case cannot reach them, and the testbench decides. A bad input that
+fails the induction step only is accepted, and a time-out or an error is
+not.
+
+Release bound
+~~~~~~~~~~~~~
+
+The same induction bounds the hold of the top. Two registers in
+``one_close_induction.sv`` follow it: ``release_due`` is set after a cycle in
+``HOLD_CREDIT`` with all four bits of the top's ``credit`` at 1, and
+``wait_cycles`` counts the cycles spent in ``HOLD_WAIT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - in every state after reset
+   * - ``release_on_credit``
+     - after a cycle in ``HOLD_CREDIT`` with every credit bit at 1, the hold
+       state is ``HOLD_NONE``
+   * - ``wait_counted``
+     - in ``HOLD_WAIT``, ``wait_cycles`` and ``wait_count`` add up to 7
+   * - ``wait_exact``
+     - once ``HOLD_WAIT`` has ended, ``wait_cycles`` is 8 and the hold state
+       is ``HOLD_CREDIT``
+
+A held ``cam_first`` in ``HOLD_CREDIT`` is therefore let go in the cycle in
+which the top's copy of every lane's credit is set, whether or not a close
+came before it, and ``HOLD_WAIT`` lasts exactly ``CLOSE_WAIT`` (8) cycles.
+Nothing is proved about when the lanes return their credit, so the hold has
+no bound from the close itself.
+
+Each bad input below changes a copy of the 1.2 distribution, and its make
+target runs a bounded check of 48 steps from reset on a copy of
+``one_close_induction.sby``. That depth reaches the failures, where the base
+case of 8 steps does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - make target
+     - result
+     - time
+   * - after a close, a held ``cam_first`` leaves only when a stack takes it
+       (``hold_dropped_first.sed``)
+     - ``model-formal-lane3-release-bad``
+     - counterexample on ``release_on_credit`` in step 29
+     - 27 s
+   * - ``HOLD_WAIT`` ends with ``wait_count`` at 1 (``wait_ends_early.sed``)
+     - ``model-formal-lane3-wait-bad``
+     - counterexample on ``wait_exact`` in step 25
+     - 26 s
+   * - ``CLOSE_WAIT`` of 5 (``close_wait_5.sed``)
+     - ``model-formal-lane3-wait-bad``
+     - counterexample on ``close_leaves_top`` and ``wait_counted`` in step 11
+     - 25 s
 
 Dropped ``cam_first``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -877,11 +972,11 @@ camera reaches row 63. The next two ``cam_first`` begin a plane and cut it at
 beat 1. At offsets 52 to 62 the start reaches the top while the cutting
 ``cam_first`` is held.
 
-In the run at offset 56, lane 3 receives the first close in cycle 4779 with
-the 16 words of its row 63 segment queued. The top lets the held
-``cam_first`` go in cycle 4786 with lane 3's credit low, the next plane begins
-in cycle 4788, and its close reaches lane 3 in cycle 4791 with 4 words still
-queued. Every run at offsets 52 to 62 stops in Verilator on:
+In the run at offset 56 on the 1.1 RTL, lane 3 receives the first close in
+cycle 4779 with the 16 words of its row 63 segment queued. The top lets the
+held ``cam_first`` go in cycle 4786 with lane 3's credit low, the next plane
+begins in cycle 4788, and its close reaches lane 3 in cycle 4791 with 4 words
+still queued. Every run at offsets 52 to 62 stops in Verilator on:
 
 .. code-block:: text
 
@@ -896,8 +991,9 @@ begins, and those runs fail in the comparison whatever the release rule is.
 From offset 64 the start also comes after the next ``cam_first``, which is
 dropped as well.
 
-Proposed fix, in the top: a held ``cam_first`` after a close waits for every
-lane's credit whether or not a stack takes it.
+Release 1.2 changes the top so that a held ``cam_first`` after a close waits
+for every lane's credit whether or not a stack takes it
+(``eco/1.2/rtl/dsr_pixel_distribution.patch``):
 
 .. code-block:: systemverilog
 
@@ -905,13 +1001,29 @@ lane's credit whether or not a stack takes it.
 
 A lane's credit does not depend on whether the held ``cam_first`` begins a
 plane, so this wait ends whenever the wait for a ``cam_first`` that begins a
-plane ends. With this line in a copy of the distribution at commit
-``663ac50``, the induction proves all seven assertions in 25 s, and a length
-of 3 steps is enough. The twelve runs of ``mk/bench.mk`` and
-``dropped_first`` at offsets 52 to 62 then pass in Verilator, and
-``two_closes`` and ``dropped_first`` pass in the simulator. In the Murphi
-model a close holds until the next plane begins, and every way of beginning
-that plane asks for every lane's credit, which has the same effect.
+plane ends. In the Murphi model a close holds until the next plane begins,
+and every way of beginning that plane asks for every lane's credit, which has
+the same effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - make target
+     - result
+     - time
+   * - 1.2 (``r12_rtl`` of ``mk/r12.mk``)
+     - ``model-formal-lane3-bench``
+     - every run passes in Verilator and in the simulator
+     - 107 s
+   * - 1.1 (``eco/design.json``)
+     - ``model-formal-lane3-bench-1.1-bad``, which runs
+       ``model-formal-lane3-bench`` with ``FORMAL_RTL=1.1``
+     - every run stops on lane 3's ``one_close_pending`` in Verilator and
+       in the simulator
+     - 125 s
+
+The times include the Verilator build of the testbench.
 
 Running
 -------
@@ -923,18 +1035,51 @@ command is missing. ``make model-counterexamples`` reruns the counterexamples
 above. The constants at the head of each model select the rule variants and
 sizes, and the make file derives the other runs from them.
 
-``make model-formal`` (``mk/formal.mk``) runs the formal check under
-``build/model/formal/``, prints each task's result lines and fails unless
-every task ends in PASS. A time-out or an unknown result is a failure.
-``FORMAL_LANES`` selects the lanes. Lane 3 runs as ``make
-model-formal-lane3`` under ``build/model/formal_lane3/``, which passes only on
-a proof by k-induction. ``make model`` runs it and
-``make model-formal-bench`` (``verification.rst``) before the Murphi models.
-``make model-formal-bad`` applies ``tests/cases/one_close/close_wait_5.sed``
-to a copy of the pixel distribution and passes only when ``lane1`` fails with
-a counterexample. ``make model-formal-lane3-bad`` applies
-``tests/cases/one_close/release_lane0_credit.sed`` and passes only when the
-base case finds a counterexample or the induction step fails, never on a
-time-out. ``make model-formal-lane3-bench`` runs ``dropped_first`` at offsets
-52 to 62 in Verilator and in the simulator. ``make model-formal`` and ``make
-model-formal-lane3-bench`` fail until the top's release rule changes.
+``make model-formal`` (``mk/formal.mk``) runs the formal check on the 1.2
+RTL under ``build/model/formal/1.2/``, prints each task's result lines and
+fails unless every task ends in PASS. A time-out or an unknown result is a
+failure. ``FORMAL_LANES`` selects the lanes. Lane 3 runs as ``make
+model-formal-lane3`` under ``build/model/formal_lane3/1.2/``, which passes
+only on a proof by k-induction. ``FORMAL_RTL=1.1`` runs both, and ``make
+model-formal-lane3-bench``, on the 1.0 and 1.1 file of the pixel distribution
+under folders named ``1.1``. The sby files name the 1.2 copy, and every run
+reads a copy of them with the file that it checks. ``make model`` runs
+``make model-formal`` and ``make model-formal-bench`` (``verification.rst``)
+before the Murphi models.
+
+Each bad input has its own make target, which passes only when the check
+ends without a proof. For abc pdr and a bounded check that is a
+counterexample. For the induction it is a counterexample in the base case or
+a failed induction step on the assertion named, never a time-out or an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - input
+     - must end in
+   * - ``model-formal-bad``
+     - 1.2 RTL with ``close_wait_5.sed`` and ``release_without_credit.sed``
+     - a counterexample of ``lane1``
+   * - ``model-formal-idle-1.1-bad``
+     - 1.1 RTL
+     - a counterexample of ``idle1``
+   * - ``model-formal-lane3-1.1-bad``
+     - 1.1 RTL
+     - no proof of lane 3 on the bound or a lemma
+   * - ``model-formal-lane3-bad``
+     - 1.2 RTL with ``release_lane0_credit.sed``
+     - no proof of lane 3 on the bound or a lemma
+   * - ``model-formal-lane3-release-bad``
+     - 1.2 RTL with ``hold_dropped_first.sed``
+     - a counterexample on ``release_on_credit``
+   * - ``model-formal-lane3-wait-bad``
+     - 1.2 RTL with ``wait_ends_early.sed``, then with ``close_wait_5.sed``
+     - a counterexample on ``wait_exact``, then on ``wait_counted`` or
+       ``wait_exact``
+   * - ``model-formal-lane3-bench-1.1-bad``
+     - 1.1 RTL in the testbench run ``dropped_first``
+     - lane 3's ``one_close_pending`` in every run of both simulators
+
+The sed files are in ``tests/cases/one_close/``.
