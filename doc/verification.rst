@@ -706,6 +706,11 @@ the target. ``make model-formal-queue-bad`` passes only when both of its tasks
 fail at the writer's outputs.
 
 ``make model-formal-bench-bad`` applies ``tests/cases/one_close/extra_close.sed``
-to a copy of the testbench, which forces ``pix_close`` of lane 1 high for one
-cycle while its close waits. It passes only when the framing run with the
-close monitor stops on ``one_close_pending``.
+to a copy of the testbench, which forces ``pix_close`` of lane 3 high for one
+cycle while its close waits. It passes only when the framing run in the
+simulator reports the close monitor's ``one_close_pending`` in lane 3. Lane 1
+never holds a waiting close with the 1.2 rule (task ``idle1``), and in the
+1.0 RTL the framing run does not reach one either, so a forced close there
+changed nothing and the target had stopped failing. Verilator stops on the
+plane writer's own assertion in the same cycle, before the monitor reports,
+so the target reads the simulator's log.

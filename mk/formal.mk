@@ -102,7 +102,7 @@ model-formal-bench:
 	@$(MAKE) --no-print-directory -C $(formal_root) bench bench-sim BENCH_BUILD=$(formal_bench) \
 	  BENCH_FILES="tb/dsr_reference.sv tb/isabela_dsr_tb.sv $(formal_monitor)"
 
-# the testbench with a pix_close forced into lane 1 must stop on the close assertion
+# the testbench with a pix_close forced into lane 3 must stop on the close assertion
 formal_bench_bad := build/model/formal/bench_bad
 
 model-formal-bench-bad:
@@ -111,9 +111,9 @@ model-formal-bench-bad:
 	@cd $(formal_root) && sed -f $(formal_cases)/extra_close.sed tb/isabela_dsr_tb.sv > $(formal_bench_bad)/isabela_dsr_tb.sv
 	@cd $(formal_root) && ! cmp -s tb/isabela_dsr_tb.sv $(formal_bench_bad)/isabela_dsr_tb.sv \
 	  || { echo "model-formal-bench-bad: extra_close.sed changed nothing"; exit 1; }
-	@! $(MAKE) --no-print-directory -C $(formal_root) bench BENCH_BUILD=$(formal_bench_bad) \
+	@! $(MAKE) --no-print-directory -C $(formal_root) bench-sim BENCH_BUILD=$(formal_bench_bad) \
 	  BENCH_FILES="tb/dsr_reference.sv $(formal_bench_bad)/isabela_dsr_tb.sv $(formal_monitor)" BENCH_RUNS=test=framing
-	@grep -F 'u_lane1.u_close_monitor.one_close_pending' $(formal_root)/$(formal_bench_bad)/bench/test=framing.log | head -n 1 \
+	@grep -F 'u_lane3.u_close_monitor.one_close_pending' $(formal_root)/$(formal_bench_bad)/bench-sim/test=framing.log | head -n 1 \
 	  | grep . || { echo "model-formal-bench-bad: the close assertion did not fire"; exit 1; }
 
 # Lane 3 by k-induction with lemmas (one_close_induction.sby). The base case and the induction
