@@ -19,11 +19,12 @@ rtl-1.2: $(r12_pixel)
 $(r12_pixel): r12-rtl-copy
 r12-rtl-copy:
 	@mkdir -p $(R12_RTL_DIR)
-	@patch -s -o - rtl/common/dsr_pixel_distribution.sv $(r12_patch) > $(r12_pixel).new \
-	  || { rm -f $(r12_pixel).new; echo "rtl-1.2: $(r12_patch) does not apply" >&2; exit 1; }
-	@grep -q 'assign release_held = hold_state == HOLD_CREDIT && (close_held ? &credit' $(r12_pixel).new \
-	  || { rm -f $(r12_pixel).new; echo "rtl-1.2: the patched copy lacks the 1.2 release rule" >&2; exit 1; }
-	@if cmp -s $(r12_pixel).new $(r12_pixel); then rm -f $(r12_pixel).new; else mv $(r12_pixel).new $(r12_pixel); fi
+	@new=$(r12_pixel).$$$$.new; \
+	patch -s -o - rtl/common/dsr_pixel_distribution.sv $(r12_patch) > $$new \
+	  || { rm -f $$new; echo "rtl-1.2: $(r12_patch) does not apply" >&2; exit 1; }; \
+	grep -q 'assign release_held = hold_state == HOLD_CREDIT && (close_held ? &credit' $$new \
+	  || { rm -f $$new; echo "rtl-1.2: the patched copy lacks the 1.2 release rule" >&2; exit 1; }; \
+	if cmp -s $$new $(r12_pixel); then rm -f $$new; else mv $$new $(r12_pixel); fi
 
 ifndef SYNTH_RUN
 include $(r12_root)/tools/tools.mk
@@ -53,7 +54,7 @@ r12_flow = $(common_flow) flow/common/route_config.tcl /opt/signoff/sdc.tcl flow
 r12_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(R12_BUILD) DESIGN=isabela_dsr BLOCK_VIEW_DIR=$(r12_views) TMPDIR=/tmp
 r12_stage = $(call stage_run,isabela_dsr,$(R12_BUILD),$(r12_env),$(1),$(2))
 
-.PHONY: top-1.2 r12-hashes reference-1.2 new-paths-1.2-bad signoff-1.2-lane signoff-1.2-top own-checks-1.2 \
+.PHONY: top-1.2 r12-hashes reference-1.2 new-paths-1.2-bad signoff-1.2-lane signoff-1.2-top own-checks-1.2 own-checks-1.2-layout \
   full-layers-record-1.2 full-layers-1.2 pictures-1.2
 top-1.2: $(R12_BUILD)/filled.gds $(R12_BUILD)/reports/r12_nets.txt $(R12_BUILD)/reports/new_paths.txt \
   $(R12_BUILD)/reports/r12_masks.txt
@@ -181,8 +182,19 @@ r12_check_vars = CHECKS_BUILD=$(R12_CHECKS) ECO_CHECKS_BUILD=$(R12_CHECKS) R12_B
   FULL_LAYERS_RECORD=$(R12_LAYERS_RECORD)
 r12_own_checks := revision-ties base-layers flat-timing cycle-match full-layers new-paths-1.2-bad
 
-own-checks-1.2: reference-1.2 top-1.2
+own-checks-1.2-layout: reference-1.2 top-1.2
 	@$(MAKE) --no-print-directory own-checks $(r12_check_vars) own_checks="$(r12_own_checks)"
+
+# The release's own checks are 1.1's on the 1.2 top with the checks above. The port-net report reads 1.0's
+# route logs, 1.1's ECO logs and 1.2's incremental route.
+r12_release_vars = $(eco_check_vars) $(r12_check_vars) CHECK_TOP_FILLED_GDS=$(R12_BUILD)/filled.gds \
+  PORT_NETS_BUILD=$(R12_BUILD) PORT_NETS_VIEWS=$(r12_views) PORT_NETS_OUT=$(R12_CHECKS)/port_nets \
+  PORT_NETS_ECO_LOGS="$(eco_port_logs) $(R12_BUILD)/logs/r12_route.log"
+r12_release_checks = $(own_checks) revision-ties-bad base-layers-bad full-layers-bad port-nets port-nets-bad \
+  $(filter-out $(own_checks),$(r12_own_checks))
+
+own-checks-1.2: reference-1.2 top-1.2
+	@$(MAKE) --no-print-directory own-checks $(r12_release_vars) own_checks="$(r12_release_checks)"
 
 # every layer of both filled GDS, the lane's of 1.1 and the top's of 1.2
 full-layers-record-1.2: top-1.2
