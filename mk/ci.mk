@@ -29,7 +29,7 @@ define signoff_judge
 	  || { echo "signoff $(1) $(2): exit $$status, $$bad checks or verdicts short of a pass, see $(3).log" >&2; exit 1; }
 endef
 
-.PHONY: function-top function-lane function-top-eco function-lane-eco check-placed-lane check-placed-lane-bad early-lane early-top early-top-database ci
+.PHONY: function-top function-lane function-top-1.2 function-lane-1.2 function-top-eco function-lane-eco check-placed-lane check-placed-lane-bad early-lane early-top early-top-database ci
 
 # functional checks on each level
 function-top:
@@ -40,7 +40,13 @@ function-top:
 function-lane:
 	$(call signoff_judge,signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane)
 
-# release 1.1's sources; 1.0's keep their bench but leave mutants and coverage to 1.1's
+# Release 1.2's sources. 1.0's and 1.1's keep their bench but leave mutants and coverage to 1.2's.
+function-top-1.2: rtl-1.2
+	$(call signoff_judge,eco/1.2/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_1.2)
+
+function-lane-1.2:
+	$(call signoff_judge,eco/1.2/signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane_1.2)
+
 function-top-eco:
 	$(call signoff_judge,eco/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_eco)
 
@@ -98,9 +104,10 @@ early-top-database:
 	$(call signoff_judge,signoff/isabela_dsr.toml,--early $(EARLY_TOP_DATABASE),$(CI_BUILD)/signoff/early_top)
 
 # every step runs, each in its own make, and any failure fails ci
-ci_steps := function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad function-top function-lane \
-  place-lane check-lane check-lane-bad check-placed-lane check-placed-lane-bad equivalence-lane early-lane early-top
-ci_1_0_steps := function-top function-lane
+ci_steps := function-top-1.2 function-lane-1.2 function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad \
+  function-top function-lane place-lane check-lane check-lane-bad check-placed-lane check-placed-lane-bad equivalence-lane \
+  early-lane early-top
+ci_released_steps := function-top function-lane function-top-eco function-lane-eco
 ci_make = $(MAKE) --no-print-directory CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 \
   TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb \
   SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIVALENCE_THREADS=$(CI_THREADS)
@@ -111,7 +118,7 @@ ci:
 	@for step in $(ci_steps); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s.%N); \
-	  $(ci_make) $$step $$(case " $(ci_1_0_steps) " in *" $$step "*) echo CI_MUTANTS= CI_COVERAGE= ;; esac); status=$$?; \
+	  $(ci_make) $$step $$(case " $(ci_released_steps) " in *" $$step "*) echo CI_MUTANTS= CI_COVERAGE= ;; esac); status=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
 	  result=PASS; test $$status -eq 0 || result=FAIL; \
 	  printf '%-24s %-6s %8s\n' $$step $$result $$seconds >> $(CI_BUILD)/ci/summary.txt; \
