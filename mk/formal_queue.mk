@@ -3,6 +3,12 @@ queue_out := $(queue_root)/build/model/queue_drained
 queue_cases := tests/cases/queue_drained
 queue_sby := model/formal/queue_drained.sby
 
+# the top tasks read the pixel distribution that FORMAL_RTL selects (mk/formal.mk), 1.2's by default
+queue_run_sby = $(queue_out)/queue_drained.sby
+queue_sby_copy = sed 's|^rtl/common/dsr_pixel_distribution\.sv$$|dsr_pixel_distribution.sv $(formal_pixel)|' $(queue_sby) > $(queue_run_sby) \
+  && grep -qxF 'dsr_pixel_distribution.sv $(formal_pixel)' $(queue_run_sby) \
+  || { echo "$@: $(queue_sby) no longer names the pixel distribution"; exit 1; }
+
 SBY ?= sby
 FORMAL_QUEUE_JOBS ?= 2
 
@@ -27,9 +33,12 @@ endef
 
 # Every task must pass: the lane's miter by k-induction, the writer's input checks under the
 # pixel distribution by abc pdr, and both cover tasks. A time-out or a failed step is no proof.
-model-formal-queue:
+model-formal-queue: rtl-1.2
+	@$(formal_release_check)
+	@mkdir -p $(queue_out)
+	@cd $(queue_root) && $(queue_sby_copy)
 	$(call queue_mutant,write_word_step,1,2)
-	@cd $(queue_root) && $(SBY) -f -j $(FORMAL_QUEUE_JOBS) --prefix $(queue_out)/queue_drained $(queue_sby) \
+	@cd $(queue_root) && $(SBY) -f -j $(FORMAL_QUEUE_JOBS) --prefix $(queue_out)/queue_drained $(queue_run_sby) \
 	  $(queue_proof_tasks) > $(queue_out)/queue_drained.log 2>&1; \
 	log=$(queue_out)/queue_drained.log; \
 	$(call queue_results,$$log); \
@@ -53,10 +62,13 @@ model-formal-queue:
 
 # Without segment_on_credit the mutant must show at the bank port, and with queue_drained stuck
 # at 0 in written_rows the watermark must differ. Both must end in a counterexample.
-model-formal-queue-bad:
+model-formal-queue-bad: rtl-1.2
+	@$(formal_release_check)
+	@mkdir -p $(queue_out)
+	@cd $(queue_root) && $(queue_sby_copy)
 	$(call queue_mutant,write_word_step,1,2)
 	$(call queue_mutant,written_rows_held,2,1)
-	@cd $(queue_root) && ! $(SBY) -f -j $(FORMAL_QUEUE_JOBS) --prefix $(queue_out)/queue_drained $(queue_sby) \
+	@cd $(queue_root) && ! $(SBY) -f -j $(FORMAL_QUEUE_JOBS) --prefix $(queue_out)/queue_drained $(queue_run_sby) \
 	  $(queue_bad_tasks) > $(queue_out)/queue_drained_bad.log 2>&1
 	@$(call queue_results,$(queue_out)/queue_drained_bad.log)
 	@log=$(queue_out)/queue_drained_bad.log; failed=0; \
