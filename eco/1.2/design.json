@@ -52,7 +52,8 @@
     "top": "isabela_dsr_tb",
     "files": [
       "tb/dsr_reference.sv",
-      "eco/tb/isabela_dsr_tb.sv"
+      "eco/1.2/tb/dsr_outcomes.sv",
+      "eco/1.2/tb/isabela_dsr_tb.sv"
     ],
     "inc": [],
     "data": [],
