@@ -353,8 +353,24 @@ Requests that meet
    * - camera beat and a lane without credit at a segment boundary
      - ``cam_ready`` is low for that beat until the credit arrives
    * - early ``cam_first`` and a lane's credit for the old plane
-     - the beat is held in the top until lane 0 gives credit for row 0 of
-       the new plane
+     - the beat is held in the top until every lane gives credit for row 0
+       of the new plane
+   * - write of ``START`` and a ``cam_first`` that the port takes while no
+       stack is taking planes
+     - The write takes effect in one ``clk`` cycle of its window, which runs
+       from e1 of the access (Register access against resets) to the
+       ``reg_clk`` edge at which ``reg_ack`` rises. A ``cam_first`` taken
+       before the window begins no stack, and the start stays pending for
+       the next ``cam_first``. A ``cam_first`` taken after the window begins
+       the stack. One taken inside the window may do either.
+   * - write of ``START`` and an early ``cam_first`` that the top holds
+     - Whether the held beat begins a stack is decided in the cycle in which
+       the port takes it, as in the row above. If it does, it is forwarded
+       with ``pix_first`` once every lane gives credit for row 0 of the new
+       plane. If not, it is dropped once every lane gives that credit, and
+       the start stays pending for the next ``cam_first``. A write made while
+       the beat is held is of the second kind. Release 1.1 drops a beat that
+       begins no stack at the end of the close wait, without the credit.
 
 Register access against resets
 ------------------------------
