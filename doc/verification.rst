@@ -409,6 +409,331 @@ builds is compiled anew, and ``BENCH_REVISION_ENGINE=bench`` runs them in
 Verilator. The figures above are from ``make bench-revision-builds`` and
 ``make bench-revision-builds-bad`` at commit ``82df03c``.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top's release rule. A held ``cam_first`` after a close
+now waits for every lane's credit whether or not a stack takes it
+(``interface.rst``, Requests that meet). Its testbench is
+``eco/1.2/tb/isabela_dsr_tb.sv`` with ``eco/1.2/tb/dsr_outcomes.sv``, listed in
+``eco/1.2/design.json`` with the reference model ``tb/dsr_reference.sv`` and
+the twelve runs of release 1.1, each with ``+revision=00000101``. The files of
+releases 1.0 and 1.1 are unchanged. The testbench differs from 1.1's in three
+ways: the reference takes a ``START`` write at any cycle of its window, a held
+``cam_first`` must be let go within a bound, and run ``two_closes`` ends with
+the ``dropped_first`` sweep.
+
+START window
+~~~~~~~~~~~~
+
+A register write takes effect in the core in one ``clk`` cycle of its window.
+The window opens at e1, where the front end passes the request to the core
+side, and closes at the ``reg_clk`` edge at which ``reg_ack`` rises
+(``interface.rst``, Register port and Register access against resets). The
+testbench raises ``reg_req`` at a falling ``reg_clk`` edge, so e1 is 60 ns
+after the request. ``reg_ack`` rises 4 to 7 edges after e0, so the window is
+3 to 6 ``reg_clk`` cycles long, 12.5 to 25 ``clk`` cycles. It was 12.5 cycles
+in every access of the sweep.
+
+The reference of release 1.1 takes every write at the acknowledge. The 1.2
+testbench keeps a set of outcomes instead, each a copy of the model. When the
+port takes a ``cam_first`` inside the window of a ``START`` write, every
+outcome that has not yet had the write gets a copy that takes it just before
+that ``cam_first``. The copy is kept only if that ``cam_first`` begins a stack
+in it, since otherwise it equals the outcome in which the write comes later.
+When ``reg_ack`` rises, the write takes effect in every outcome that has not
+had it. Every word sent, every counter read and every ``STATUS`` read is
+compared with each outcome. An outcome that differs is dropped while another
+one agrees, with a ``NOTE`` line. When none agrees, the differences of the
+first outcome fail the run, as the single model's did in release 1.1. A
+``cam_first`` taken outside every window leaves one outcome, so the comparison
+there is as strict as before. Other register writes are still taken at the
+acknowledge, and no run places one near a ``cam_first`` that begins a stack.
+
+Held cam_first
+~~~~~~~~~~~~~~
+
+A ``cam_first`` is held when ``cam_ready`` is low in the cycle after the port
+takes it. It must be let go, with ``cam_ready`` high again, within 32 cycles
+once the voxel stream has sent the words that the lanes' credit for row 0 of
+the new plane waits for. Cycles before that are not counted, because rule 2
+of the lane memory protocol ties that credit to the slab of the lanes' latest
+plane, whose walk the grid sets. The words are those of that slab up to the
+first one whose gather lies at row 1 or above, all of it if it has none, and
+every word before the slab. For the empty slab of a stack's first plane they
+are the words of the slab before. Counted from the cycle in which the port
+takes the ``cam_first``, the rest of the wait is set by the lanes' write
+queues and the top's registers, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step after the port takes the ``cam_first`` in cycle 0
+     - cycles
+   * - the last beat before it and the close cross to the lane (input
+       register, register towards the lane, lane port)
+     - 2
+   * - the lane's write queue drains, at most 17 words at one a cycle
+     - 17
+   * - the lane ends the closed plane and registers its credit
+     - 1
+   * - the top's copy of ``pix_ready`` is up to 4 cycles old
+     - 4
+   * - the top lets the beat go and registers ``cam_ready``
+     - 1
+   * - total
+     - 25
+
+The close wait ends in cycle 10 and is covered. Once the last word of the
+slab has left the top, the slab has ended in every lane and the credit takes
+6 cycles of the steps above. An empty slab starts only then and adds the
+geometry set-up's ten parameter writes and the slab start, 17 cycles in all.
+The bound of 32 leaves 7 cycles for single steps inside the lane that the
+specification does not time. The longest wait counted in the sign-off runs
+is 22 cycles, in ``+test=framing``. Every run prints how many ``cam_first``
+were held and the longest wait counted. A hold that ends before its words
+have been sent is not judged, which is the case in ``+test=credit`` and in the
+stalls runs.
+
+dropped_first sweep
+~~~~~~~~~~~~~~~~~~~
+
+``+test=two_closes`` ends with the sweep, and ``+test=dropped_first`` runs the
+sweep alone. Each step begins a stack of two planes on a grid of one voxel at
+row 2. Plane 0 is complete with no gap after row 63, so that lane 3 still
+writes row 63 when plane 1 is cut at beat 1 by the cam_first of plane 2, which
+no stack takes unless the ``START`` has taken effect. Planes 2, 3, 5, 6 and 7
+have one beat and plane 4 has four rows, so that the slab of each outcome has
+other words. The ``START`` is written during the step. The camera waits before
+row 63 of plane 0 and goes on at the falling ``clk`` edge that puts e1 of the
+``START`` the step's number of cycles after the port takes the cutting
+``cam_first``. The steps run from -20 to 32, and ``+sweep_first`` and
+``+sweep_last`` change the range. Each step checks the words, the counters and
+``STATUS``, and prints its window and the plane that began the stack in every
+outcome left. The run fails if no step reached one of the five window
+positions below. On the 1.2 RTL every step passed with one outcome left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - window, against the cutting ``cam_first`` and the next, 24 cycles later
+     - steps
+     - stack begun by
+   * - closes before the cutting ``cam_first``
+     - -20 to -13
+     - plane 2, the only outcome
+   * - holds the cutting ``cam_first``
+     - -12 to 0
+     - plane 2 up to step -3, then plane 3
+   * - lies between the two
+     - 1 to 11
+     - plane 3, the only outcome
+   * - holds the next ``cam_first``
+     - 12 to 23
+     - plane 3 up to step 20, plane 4 at 21, then plane 5
+   * - opens after the next ``cam_first``
+     - 24 to 32
+     - plane 5
+
+In the RTL the write takes effect about 3 cycles after e1. The ``cam_first``
+of plane 4 follows that of plane 3 by one cycle, so a window that holds the
+one holds the other too. Plane 5 begins the stack when the write comes after
+both, and plane 7 then closes the stack's last plane.
+
+On the 1.1 RTL the cutting ``cam_first`` that no stack takes is let go at the
+end of the close wait, and plane 3 comes 11 cycles after it. At step -2
+plane 3 begins the stack and its close at beat 1 reaches lane 3 while the
+close of plane 1 still waits there. Verilator stops on the plane writer's
+assertion ``one_close_pending`` in lane 3, as sign-off would. The simulator
+goes on and the testbench's own comparison fails the step: the slab's word is
+never sent, ``STATUS`` reads ``0x0000_0025`` with ``STACK_ACTIVE`` and
+``LANES_BUSY`` set, and the next slab's words differ in every lane.
+
+Runs and times
+~~~~~~~~~~~~~~
+
+The runs of release 1.2 are those of release 1.1 with the sweep in
+``+test=two_closes``, whose watchdog is 6 ms of simulated time. The times are
+wall-clock seconds on an idle machine at commit ``e07c3f4``, one run at a
+time, against the sign-off limit of 30 s a run. The 1.1 columns are the 1.1
+testbench on the same 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator, 1.1
+     - Verilator, 1.2
+     - simulator, 1.1
+     - simulator, 1.2
+   * - ``workload``
+     - 0.7
+     - 0.8
+     - 1.9
+     - 2.0
+   * - ``registers``
+     - 0.6
+     - 0.6
+     - 1.3
+     - 1.6
+   * - ``resets``
+     - 1.4
+     - 1.4
+     - 1.7
+     - 2.3
+   * - ``resets +seed=7``
+     - 1.3
+     - 1.4
+     - 1.5
+     - 1.6
+   * - ``framing``
+     - 3.4
+     - 3.4
+     - 5.3
+     - 5.8
+   * - ``stalls``
+     - 3.5
+     - 3.5
+     - 5.5
+     - 5.4
+   * - ``stalls +seed=3``
+     - 3.6
+     - 3.5
+     - 5.3
+     - 5.5
+   * - ``range``
+     - 1.2
+     - 1.2
+     - 2.2
+     - 2.2
+   * - ``geometry``
+     - 1.2
+     - 1.3
+     - 2.2
+     - 2.4
+   * - ``stacks``
+     - 1.5
+     - 1.4
+     - 2.5
+     - 2.6
+   * - ``credit``
+     - 2.4
+     - 2.4
+     - 4.2
+     - 4.0
+   * - ``two_closes``
+     - 0.5
+     - 6.0
+     - 1.0
+     - 6.0
+   * - all runs
+     - 21.3
+     - 26.9
+     - 34.6
+     - 41.4
+
+With other builds on the machine the sweep's run took up to 8.2 s in the
+simulator.
+
+Coverage
+~~~~~~~~
+
+``make bench-1.2-coverage`` builds the 1.1 testbench and the 1.2 testbench on
+the 1.2 RTL in Verilator with line and toggle coverage, runs the twelve runs
+of each and counts the points of the RTL files, each point once over the
+instances of its module. Verilator's line points are blocks, not the lines
+that sign-off counts, so the figures below compare the two sets of runs and
+are not sign-off's. The 1.2 runs reach every point that the 1.1 runs reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - points
+     - 1.1 runs
+     - 1.2 runs
+   * - line
+     - 200 of 222 (90.1%)
+     - 200 of 222 (90.1%)
+   * - branch
+     - 190 of 206 (92.2%)
+     - 190 of 206 (92.2%)
+   * - toggle
+     - 18,852 of 19,432 (97.0%)
+     - 18,860 of 19,432 (97.1%)
+
+The sweep adds eight toggle points. In the pixel distribution the one branch
+that no run takes is still that of a ``cam_first`` held for lane 0's credit
+without a close (``hold_begin``), as in sign-off's report of release 1.0.
+
+Faults
+~~~~~~
+
+Each fault is a sed script in ``tests/cases/bench_r12/`` applied to a copy of
+the 1.2 pixel distribution (``build/r12/rtl/dsr_pixel_distribution.sv``).
+``make bench-1.2-mutants-bad`` runs the first two through every sign-off run
+with the RTL's assertions off, as sign-off runs its mutants. With the
+assertions on, which is how sign-off's bench check would see such an RTL, the
+runs stop earlier on the assertion named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - fault
+     - case
+     - runs that fail, assertions off, and the first failure
+     - runs that fail, assertions on
+   * - release 1.1's rule back
+     - ``rule_1.1.sed``
+     - ``two_closes``, step -2 of the sweep: the slab's word is not sent
+     - ``two_closes``, ``one_close_pending`` in lane 3
+   * - lane 3's credit left out of ``&credit``
+     - ``credit_without_lane3.sed``
+     - ``two_closes``, before the sweep: lane 3's voxel of slab 3 differs
+     - ``registers``, ``framing``, ``credit`` and ``two_closes``,
+       ``plane_after_close_with_credit`` in the top
+   * - a held ``cam_first`` never let go
+     - ``never_release.sed``
+     - ``two_closes``, first failure the bound, 64 cycles after the hold
+       began (``make bench-1.2-bound-bad``)
+     -
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what passes
+   * - ``bench-1.2``
+     - the twelve runs of ``eco/1.2/design.json`` on the 1.2 RTL pass in
+       Verilator and in the simulator, under ``build/tb12/r12/``
+   * - ``bench-1.2-sweep-1.1``
+     - the sweep's run on the 1.1 RTL of ``eco/design.json``, without
+       ``+revision``, fails in both, and each log holds the lines of
+       ``tests/cases/bench_r12/sweep_1.1.txt``
+   * - ``bench-1.2-mutants-bad``
+     - each fault of ``tests/cases/bench_r12/mutants.txt`` fails the listed
+       run with the listed message, and the target prints every run that
+       each fault fails
+   * - ``bench-1.2-bound-bad``
+     - with ``never_release.sed`` the first failure of ``+test=two_closes`` is
+       the bound on a held ``cam_first``
+   * - ``bench-1.2-sweep-bad``
+     - a sweep that stops at step 4 fails on the window positions that it
+       never reached
+   * - ``bench-1.2-coverage``
+     - the 1.2 runs reach no fewer points of any kind than the 1.1 runs, and
+       miss none that the 1.1 runs reach
+
+The two misses listed under Open misses for releases 1.0 and 1.1 are closed in
+release 1.2. Run ``dropped_first`` passes at every step as part of a sign-off
+run, and the reference no longer takes a ``START`` at the acknowledge.
+
 Open points of the specification
 --------------------------------
 
