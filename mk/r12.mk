@@ -191,7 +191,15 @@ r12_release_vars = $(eco_check_vars) $(r12_check_vars) CHECK_TOP_FILLED_GDS=$(R1
   PORT_NETS_BUILD=$(R12_BUILD) PORT_NETS_VIEWS=$(r12_views) PORT_NETS_OUT=$(R12_CHECKS)/port_nets \
   PORT_NETS_ECO_LOGS="$(eco_port_logs) $(R12_BUILD)/logs/r12_route.log"
 r12_release_checks = $(own_checks) revision-ties-bad base-layers-bad full-layers-bad port-nets port-nets-bad \
-  $(filter-out $(own_checks),$(r12_own_checks))
+  $(filter-out $(own_checks),$(r12_own_checks)) $(r12_rtl_checks)
+
+# the fix itself: the one-close bound on the 1.2 RTL with its bad inputs, 1.1's RTL among them, the
+# queue_drained proof, and the testbench's sweep and release bound with theirs
+r12_rtl_checks := model-formal model-formal-bad model-formal-lane3-bad model-formal-lane3-1.1-bad \
+  model-formal-idle-1.1-bad model-formal-lane3-release-bad model-formal-lane3-wait-bad \
+  model-formal-lane3-bench model-formal-lane3-bench-1.1-bad model-formal-bench-bad \
+  model-formal-queue model-formal-queue-bad \
+  bench-1.2-sweep-1.1 bench-1.2-sweep-bad bench-1.2-mutants-bad bench-1.2-bound-bad
 
 own-checks-1.2: reference-1.2 top-1.2
 	@$(MAKE) --no-print-directory own-checks $(r12_release_vars) own_checks="$(r12_release_checks)"
