@@ -162,11 +162,11 @@ $(R12_BUILD)/synth.v: $(R12_BUILD)/synth.hash
 
 # Whole sign-off of both levels. The lane is 1.1's layout signed off under 1.2, and the top's levels check
 # reads that run, so the lane goes first.
-signoff-1.2-lane: eco-lane
+signoff-1.2-lane: gds-lane eco-lane
 	@mkdir -p $(R12_SIGNOFF)
 	$(call signoff_whole,eco/1.2/signoff/dsr_lane.toml,$(R12_SIGNOFF)/dsr_lane)
 
-signoff-1.2-top: signoff-1.2-lane eco-top top-1.2 reference-1.2
+signoff-1.2-top: signoff-1.2-lane views-lane gds-top eco-top top-1.2 reference-1.2
 	$(call signoff_whole,eco/1.2/signoff/isabela_dsr.toml,$(R12_SIGNOFF)/isabela_dsr)
 
 # own checks of 1.2: ties with METAL 1, base layers against 1.1's record, flat timing on 1.2's sign-off
