@@ -239,9 +239,9 @@ Writes to read-only fields are ignored.
    * - 0x04
      - ``REVISION``
      - RO
-     - 0x0000_0001 (IHP), 0 (sky130)
-     - bits 3:0 ``KIT`` (0 sky130, 1 IHP SG13G2), bits 11:8 ``METAL`` (0 in
-       release 1.1)
+     - 0x0000_0101 (IHP), 0 (sky130)
+     - bits 3:0 ``KIT`` (0 sky130, 1 IHP SG13G2), bits 11:8 ``METAL`` (1 in
+       release 1.2, 0 in release 1.1)
    * - 0x08
      - ``PLANE_COUNT``
      - R, write clears
@@ -317,7 +317,7 @@ Unused bits of a register read as 0. The counters are 32 bits and wrap.
 ``REVISION`` is a constant of the layout and needs no reset. ``METAL`` is
 raised by each metal-only change of a later release. A layout of release 1.0
 reads 0 at 0x04, the value of the sky130 part, so release 1.1 replaces 1.0 for
-any IHP mask set.
+any IHP mask set. Release 1.2 reads 0x0000_0101 and replaces 1.1 for IHP.
 ``FRAME_ERROR`` is set by a short plane and by a dropped beat, the events that
 ``SHORT_PLANE_COUNT`` and ``DROPPED_BEAT_COUNT`` count. ``RANGE_ERROR`` is set
 by any lane's ``stat_error``.
@@ -418,3 +418,40 @@ After ``reg_rst_n`` ends, ``reg_ack`` stays low and the first request is taken
 once the core side has finished the cut access, at most 8 ``reg_clk`` cycles
 later. A request may be raised in the first cycle after either reset ends and
 is then performed normally.
+
+Errata
+------
+
+The parts below can give one lane a second close while it holds one, which
+breaks the one-close bound of the lane protocol (``model_check.rst``, M-5).
+Lane 3 then counts one plane fewer than the top, and every later voxel of that
+lane is written to the wrong plane until the next reset. Release 1.2 and later
+IHP layouts do not have the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``REVISION``
+   * - sky130
+     - 0 (``KIT`` 0)
+   * - IHP SG13G2, release 1.0
+     - 0
+   * - IHP SG13G2, release 1.1
+     - 0x0000_0001 (``KIT`` 1, ``METAL`` 0)
+
+The fault needs three things in a row. A plane is cut short by an early
+``cam_first`` that begins no stack, because no stack is taking planes and no
+start is pending when the port takes it. A write of ``START`` takes effect
+while the top holds that beat, in the close wait of 8 cycles and up to about
+3 cycles after it. The next ``cam_first`` then begins the new stack, and the
+camera cuts that plane short too while lane 3 still writes the last row of
+the first cut plane.
+
+On these parts software must not write ``START`` while the camera may send
+planes outside a stack. Either ``START`` is written while the previous stack
+still runs, so that the first ``cam_first`` after its last plane begins the
+new stack (Requests that meet), or the camera is stopped and ``STATUS.LANES_BUSY``
+has cleared before the write, and the camera is started again only after
+``reg_ack`` of the write has risen, when the start is pending. A camera that never cuts a plane
+short does not meet the fault.
