@@ -9,8 +9,10 @@ made after the first RTL was written, and cover changes to the architecture
 (stacks and ``pix_close``). Row R-4 comes from the formal check of the
 one-close bound and changes the framing rule after a close. Rows DR-12 to
 DR-15 come from the review of the release 1.1 plan (revision register and
-spare cells by a functional ECO), and rows DR-16 to DR-20 from the review of
-the plan for a metal-only change on release 1.1 and hand-off 1.1.1. The run that gives a figure is named in
+spare cells by a functional ECO), rows DR-16 to DR-20 from the review of
+the plan for a metal-only change on release 1.1 and hand-off 1.1.1, and rows
+DR-21 to DR-25 from the review of the release 1.2 plan (the lane-3 close fix
+in metal alone). The run that gives a figure is named in
 ``runs/README.rst``.
 
 .. list-table::
@@ -184,8 +186,8 @@ the plan for a metal-only change on release 1.1 and hand-off 1.1.1. The run that
      - After a close the held ``cam_first`` waits for every lane's credit,
        which a lane gives only with no close pending (commit ``b75b4ac``).
      - testbench run ``two_closes``; assertion ``one_close_pending`` in
-       every RTL run; formal proof for lanes 0 to 2. The fix is incomplete
-       for lane 3 (row DR-16).
+       every RTL run; formal proof for lanes 0 to 2. The fix was incomplete
+       for lane 3 (row DR-16) and is completed in release 1.2.
    * - DR-12
      - The ECO's base was to be rebuilt from a worktree of the release 1.0
        commit. A depth-1 clone or an exported tree lacks that commit, and
@@ -237,12 +239,14 @@ the plan for a metal-only change on release 1.1 and hand-off 1.1.1. The run that
        from before ``b75b4ac`` is kept as the proof's bad input. The
        induction fails on the current RTL: a held ``cam_first`` that no
        stack takes is let go without every lane's credit, and lane 3 can
-       receive a second close. The fix of R-4 is therefore incomplete. The
-       corrected release rule proves in a scratch copy and is in no release.
-     - ``make model-formal-lane3`` (fails, listed in ``signoff/pending``),
-       ``model-formal-lane3-bad``, testbench run ``dropped_first``
-       (``make model-formal-lane3-bench``, fails in lane 3)
-       (``model_check.rst``, M-5)
+       receive a second close. The fix of R-4 was therefore incomplete.
+       Release 1.2 makes such a ``cam_first`` wait for every lane's credit
+       as well (rows DR-21 to DR-25).
+     - ``make model-formal-lane3`` (proves on the 1.2 RTL),
+       ``model-formal-lane3-bad`` and ``model-formal-lane3-1.1-bad`` (the
+       rule from before ``b75b4ac`` and the 1.1 RTL fail), testbench run
+       ``dropped_first`` (``make model-formal-lane3-bench``, passes on 1.2,
+       fails in lane 3 on 1.1) (``model_check.rst``, M-5)
    * - DR-17
      - The tie pair of ``REVISION`` bit 8 stands among the register port's
        nets, and the router moves neighbours. A neighbour 20 ps slower would
@@ -287,3 +291,70 @@ the plan for a metal-only change on release 1.1 and hand-off 1.1.1. The run that
      - own checks ``full-layers`` (in ``make signoff`` and ahead of
        ``make handoff``) and ``full-layers-bad`` (one Metal2 wire moved by
        5 nm)
+   * - DR-21
+     - A patch that ANDs the four credits under a select on ``close_held``
+       releases in the first cycle of ``HOLD_WAIT``, where ``close_held`` is
+       already set and the top's ``credit`` still shows a withdrawn credit,
+       so a ``cam_first`` would begin a plane on stale credit (M-4, M-6). A
+       patch that leaves ``cam_ready``'s cone on the old rule raises
+       ``cam_ready`` with the beat still held.
+     - high
+     - With ``close_held`` set the release term is ``hold_state ==
+       HOLD_CREDIT`` and all four registered ``credit`` bits, in the next
+       states of ``hold_state``, ``close_held`` and ``cam_ready``. The patch
+       is derived from the 1.1 netlist, and equivalence with the 1.2
+       reference decides it.
+     - sign-off's equivalence of the patched routed top with the 1.2
+       reference; the new paths to all three endpoints in ``runs/T8.rst``
+   * - DR-22
+     - The cells named in the plan are every NAND2, NOR2, inverter and MUX2
+       of a group, groups stand over 1,100 um apart, and a drive-1 cell on
+       about 200 fF gives edges of 1.3 to 2.6 ns at slow against the 0.9 ns
+       bound. The ``credit`` flops stand at the lanes' pin windows, up to
+       2 mm from the camera group.
+     - high
+     - The cells are counted from the 1.1 netlist before any edit, each new
+       net is measured in the 1.1 DEF and tapped at the segment nearest the
+       group, every new net holds 0.9 ns at slow, and no net runs between
+       groups; a fix that one group cannot carry goes to the functional-ECO
+       fallback.
+     - the change's report of each new net's length, load and slew at slow,
+       and sign-off's electrical check (``runs/T8.rst``)
+   * - DR-23
+     - The shared ECO route script adds antenna diodes on any violation. A
+       diode is a new base-layer cell, so ``[frozen]`` ``base_layers``
+       fails, and editing that script would change 1.1's rebuild and its
+       full-layer record.
+     - high
+     - Release 1.2 routes with a script of its own with diode repair off,
+       which mends an antenna by a layer change and fails otherwise. The
+       shared script stays as it is.
+     - ``[frozen]`` ``base_layers`` passes with no diode added; the 1.1
+       rebuild still equals ``runs/full_layers.csv``
+   * - DR-24
+     - The register port is asynchronous and the specification places an
+       access only within about twelve core cycles, so a reference written
+       from it cannot know on which side of a ``cam_first`` a start falls,
+       and 1.2 holds the dropped ``cam_first`` longer than 1.1 did. Sign-off
+       takes at most twelve runs, all used, and neither the induction nor
+       the model shows that the new wait ends.
+     - medium
+     - The interface gains the meeting rows for a start against a taken and
+       a held ``cam_first``. The reference accepts either outcome where the
+       window overlaps and is strict elsewhere, one run sweeps every offset,
+       and a held ``cam_first`` is asserted to be let go within a stated
+       bound.
+     - the sweep run passes on 1.2 and fails on the 1.1 RTL; the release
+       bound holds in every run (``verification.rst``)
+   * - DR-25
+     - A sky130 reference rebuilt from the 1.2 RTL would no longer stand for
+       the sky130 part in production, which keeps the fault and reads
+       ``REVISION`` 0, while IHP 1.2 behaves differently on the
+       ``dropped_first`` stream.
+     - medium
+     - The sky130 reference stays 1.1's, as cycle-match base and delivered
+       reference. The interface states the difference as an erratum keyed
+       to ``REVISION``, with the start timing that software must avoid on
+       the parts that carry the fault.
+     - own check ``cycle-match`` of 1.2's netlists against 1.1's sky130
+       reference; the erratum in ``interface.rst``

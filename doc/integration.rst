@@ -699,10 +699,42 @@ corner in both modes, and a hold miss is mended by routing. T7 changed the
 masks of Metal1, Via1, Metal2, Via2 and Metal3 with its fill, and no timing
 figure moved by more than a picosecond.
 
+Release 1.2 is the first fix made this way (run T8, ``runs/T8.rst``). Its
+scripts are in ``eco/1.2/flow/`` and route with ``eco/1.2/flow/route.tcl``,
+which adds no antenna diode, since a diode is a new cell on the base layers.
+It uses two cells of the west FIFO stack's group, the group nearest the
+pixel distribution's release logic, and raises ``METAL`` to 1. Release 1.2
+changes the masks of Metal1 to Metal4 and Via1 to Via3 with the fill of
+Metal2 to Metal4, and ``runs/full_layers_1.2.csv`` is its record of every
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used by release 1.2
+     - left for later changes
+   * - ``spare_fifo_west_0``
+     - ``nor2_0`` (``first_forward`` NOR ``close_held``), ``inv_0``
+     - ``nand2_0``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_0``,
+       ``aoi21_0``, ``oai21_0``, ``dfrbp_0``, ``dfrbp_1``
+   * - the other four groups of the top, the ten groups of each lane
+     - none
+     - all twelve cells of each group
+   * - ``REVISION`` ties
+     - ``u_metal0_high`` (``METAL`` bit 0)
+     - ``METAL`` bits 1 to 3, each on its tie-low cell
+
+A change that needs the camera group's cells must keep its nets inside that
+group, since the groups stand over 1,100 um apart and a drive-1 spare cell
+cannot drive such a net within the 0.9 ns bound.
+
 sky130 reference
 ----------------
 
-The reference netlist is the same RTL built with the sky130 wrappers. It is
+The reference netlist is the release 1.1 RTL built with the sky130 wrappers.
+The sky130 part in production keeps the lane-3 close fault, so release 1.2
+delivers 1.1's reference and its IHP netlists are matched against it. It is
 synthesized flat at the typical corner (sky130_fd_sc_hd, tt_025C_1v80), with
 the SRAMs ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` as black boxes known by their Liberty
@@ -734,18 +766,16 @@ Not checked
 * Capture cycles, the SRAMs and the clock gates' function outside shift are
   not simulated. The scan check only shifts the chains.
 * The one-close bound of the lanes is a known fault of releases 1.0 and 1.1
-  in lane 3 (``model_check.rst``, M-5). After a close the top holds the next
-  plane's first beat until every lane gives credit, but it lets a held
-  ``cam_first`` that no stack takes go without that credit. When such a
-  ``cam_first`` cuts a plane short, a start command reaches the top while it
-  is held (a window of about ten cycles), and the camera then cuts the next
-  plane short as well, that plane's close can reach lane 3 while lane 3 still
-  holds the first one. The closes merge, and lane 3 counts one plane fewer
-  than the top from then on. The induction proof of
-  ``make model-formal-lane3`` fails on this path, and testbench run
-  ``dropped_first`` (``make model-formal-lane3-bench``) shows it in the
-  design. The fix, a release rule that waits for every lane's credit whenever
-  a close is held, is in no release.
+  and of the sky130 part in lane 3 (``model_check.rst``, M-5), fixed in
+  release 1.2. After a close the top holds the next plane's first beat until
+  every lane gives credit, but 1.0 and 1.1 let a held ``cam_first`` that no
+  stack takes go without that credit. When such a ``cam_first`` cuts a plane
+  short, a start command reaches the top while it is held (a window of about
+  ten cycles), and the camera then cuts the next plane short as well, that
+  plane's close can reach lane 3 while lane 3 still holds the first one. The
+  closes merge, and lane 3 counts one plane fewer than the top from then on.
+  ``interface.rst`` gives the erratum and the start timing that software
+  must avoid on those parts.
 * The sky130 reference is not timed.
 * The block holds about 71,300 placed instances (15,890 a lane and 7,749 at
   the top) against the plan's estimate of about 81,000, because the control
