@@ -35,8 +35,22 @@ A layout check passes when its script exits with 0 and prints its closing
 line with no item failed. A missing netlist, chain list, layout, view or tool,
 a script error and a time-out fail the target that needs it.
 
+Release 1.2 runs 1.1's checks on its top and adds its own.
+``new-paths-1.2-bad`` shows that the report of the change's new paths and nets
+fails on a slew bound set too low and on a net that is missing.
+``full-layers`` compares both filled GDS with ``runs/full_layers_1.2.csv``,
+and ``revision-ties`` expects ``METAL`` 1. The fix itself is checked by the
+one-close proof on the 1.2 RTL (``make model-formal``) with its bad inputs, the
+1.1 RTL among them, the ``queue_drained`` proof, and the 1.2 testbench's
+sweep on the 1.1 RTL, its two hand-made faults of the new rule, and the bad
+inputs of the release bound and of the sweep (``doc/verification.rst`` and
+``doc/model_check.rst``). ``make signoff`` signs off release 1.2 and runs them
+all with ``make own-checks-1.2``, with output in ``build/own_checks_r12/``.
+That target reads the top from ``build/r12/isabela_dsr/``, its sign-off runs
+from ``build/signoff/r12/``, 1.1's lane and 1.1's sky130 reference.
+
 ``make signoff-1.0`` signs off release 1.0 and then runs ``make own-checks`` on
-its layouts, with output in ``build/own_checks/``. ``make signoff`` signs off
+its layouts, with output in ``build/own_checks/``. ``make signoff-1.1`` signs off
 release 1.1 and then runs ``make own-checks-eco``. That target synthesizes the
 1.1 RTL as the reference netlist and runs every check of release 1.0 on the 1.1
 layouts, followed by the checks and bad inputs of release 1.1. Its summary
