@@ -142,7 +142,7 @@ bench_r12_sweep_failure := no step of the sweep had a START window that
 bench_r12_short_sweep := test=dropped_first,sweep_last=4$(addprefix $(bench_r12_comma),$(bench_r12_revision))
 
 bench-1.2-sweep-bad: bench-1.2-sources
-	@build=$(BENCH_R12_BUILD)/r12; \
+	@build=$(BENCH_R12_BUILD)/r12; mkdir -p $$build; \
 	$(call bench_r12_make,bench,$$build,$(bench_r12_rtl),$(bench_r12_short_sweep)) < /dev/null > $$build/sweep_bad.log 2>&1; \
 	log=$$build/bench/$(bench_r12_short_sweep).log; \
 	grep -q '^BENCH FAIL' $$log 2>/dev/null || { echo "$@: the short sweep did not fail, see $$log"; exit 1; }; \
