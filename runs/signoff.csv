@@ -23,6 +23,6 @@ isabela_dsr,max_delays_ns,9.6
 isabela_dsr,period_ns,9.615
 isabela_dsr,power_mw,71.2678
 isabela_dsr,setup_slack_ns,1.26507
-isabela_dsr,synth_cells,3493
+isabela_dsr,synth_cells,3463
 isabela_dsr,timed_endpoints,9271
-isabela_dsr,wire_length_um,868373
+isabela_dsr,wire_length_um,868484
