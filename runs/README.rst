@@ -152,6 +152,18 @@ their own in this folder.
      - T5's global route
      - 0, and 0 from the kit's deck with density
      - 141,676
+   * - T8
+     - top
+     - be4540d
+     - release 1.2: metal-only fix on T6 with two spare cells, whole
+       sign-off with ``[frozen]`` base layers, SIGNOFF PASS, and
+       ``--release`` at d3983e1
+     - +1.265
+     - 0
+     - +0.038 (fast, shift)
+     - T5's global route
+     - 0, and 0 from the kit's deck with density
+     - 141,676
 
 L6 and T6 are release 1.1: the routed layouts of L5 and T5 with spare cells
 and, at the top, the ``REVISION`` patch added by a functional ECO, which
@@ -160,6 +172,11 @@ routes only the changed nets, so their global route is that of L5 and T5.
 T7 moves ``REVISION`` bit 8 of T6 from its tie-low to its tie-high cell and
 routes that net again, with one neighbour moved (``T7.rst``). Its cells,
 fillers and base layers are T6's.
+
+T8 is release 1.2: T6 with the pixel distribution's release rule changed
+through one NOR2 and one inverter of a spare group and ``METAL`` bit 0 moved
+as in T7 (``T8.rst``). Its cells, fillers and base layers are T6's, and the
+lane of release 1.2 is L6, signed off again under 1.2's configuration.
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
