@@ -237,7 +237,7 @@ in metal alone). The run that gives a figure is named in
      - The bound of lane 3 is decided on lane 3's own model by k-induction
        with six lemmas proved in the same induction, and the release rule
        from before ``b75b4ac`` is kept as the proof's bad input. The
-       induction fails on the current RTL: a held ``cam_first`` that no
+       induction fails on the 1.1 RTL: a held ``cam_first`` that no
        stack takes is let go without every lane's credit, and lane 3 can
        receive a second close. The fix of R-4 was therefore incomplete.
        Release 1.2 makes such a ``cam_first`` wait for every lane's credit

@@ -12,10 +12,10 @@ derivation in ``floorplan.rst``.
 Delivered views
 ---------------
 
-``make handoff`` writes hand-off 1.1.1 of release 1.1, the views of both
-levels, into ``build/handoff/``. They are made from the layouts of release 1.1
-that sign-off judged, the files named in ``eco/signoff/dsr_lane.toml`` and
-``eco/signoff/isabela_dsr.toml``. Each file is listed in
+``make handoff`` writes hand-off 1.2 of release 1.2, the views of both levels,
+into ``build/handoff/``. They are made from the layouts of release 1.2 that
+sign-off judged, the files named in ``eco/1.2/signoff/dsr_lane.toml`` (the
+lane of release 1.1, unchanged) and ``eco/1.2/signoff/isabela_dsr.toml``. Each file is listed in
 ``build/handoff/MANIFEST.csv`` with the name of the hand-off, the release, the
 target that made it, the commit, its SHA-256 and its size, and files of an
 earlier hand-off that no stage makes any more are removed.
@@ -118,11 +118,14 @@ session.
 from ``tests/cases/handoff_readback/``, among them a lane model with the bound
 taken off ``pix_valid``.
 
-Hand-off 1.1.1 starts only after the own check ``full-layers`` has found every
-layer of both levels' filled GDS equal to ``runs/full_layers.csv``, the record
-of release 1.1, so it is reissued only from a rebuild that equals the
-release. Release 1.0's hand-off (``HANDOFF_CONFIGS=signoff``) keeps its name,
-release 1.0, and has no such condition.
+Hand-off 1.2 starts only after the own check ``full-layers-1.2`` has found
+every layer of both levels' filled GDS equal to ``runs/full_layers_1.2.csv``,
+the record of release 1.2, so it is made only from a rebuild that equals the
+release. It carries release 1.1's sky130 reference, since the sky130 part
+keeps 1.1's RTL. ``HANDOFF_CONFIGS=eco/signoff`` reissues hand-off 1.1.1 of
+release 1.1 under the same condition against ``runs/full_layers.csv``, and
+release 1.0's hand-off (``HANDOFF_CONFIGS=signoff``) keeps its name, release
+1.0, and has no such condition.
 
 Placement and outline
 ---------------------
@@ -820,8 +823,11 @@ Figures
 The first table is from the sign-off runs of release 1.1, both made in a
 clean clone of commit ``91c788d``. Lane figures come from run L6
 (``build/signoff/eco/dsr_lane/report.json``) and top figures from run T6
-(``build/signoff/eco/isabela_dsr/report.json``). The hand-off views are made
-from these two layouts. Corners are given as slow, typical and fast.
+(``build/signoff/eco/isabela_dsr/report.json``). Corners are given as slow,
+typical and fast. Release 1.2 keeps L6's lane, and its sign-off of run T8
+(``build/signoff/r12/isabela_dsr/report.json``) gives every figure of the
+table as T6 does, density to the hundredth of a percent included, so the
+views of hand-off 1.2 carry the same figures.
 
 .. list-table::
    :header-rows: 1

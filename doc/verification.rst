@@ -974,19 +974,19 @@ No run of the sign-off list above fails on the current design. Run
 ``two_closes`` failed on the RTL before commit ``b75b4ac`` (``model_check.rst``,
 M-5).
 
-Run ``dropped_first`` fails on the current design, in releases 1.0 and 1.1.
-It cuts a plane with a ``cam_first`` that no stack takes and writes a start
-while that beat is held, and at offsets 52 to 62 the plane writer's
-assertion ``one_close_pending`` fires in lane 3. The run is added to a copy of
-the testbench by ``make model-formal-lane3-bench`` and is not in the sign-off
-list, whose twelve runs are the most that the sign-off command accepts. It
-stays as a listed miss until a release changes the top's release rule
-(``model_check.rst``, M-5).
+Run ``dropped_first`` fails on releases 1.0 and 1.1, whose RTL is the
+released design of those parts. It cuts a plane with a ``cam_first`` that no
+stack takes and writes a start while that beat is held, and at offsets 52 to
+62 the plane writer's assertion ``one_close_pending`` fires in lane 3
+(``make model-formal-lane3-bench-1.1-bad``). It passes on release 1.2, and the
+1.2 testbench's sign-off run ``two_closes`` sweeps the start over its whole
+window (Release 1.2 above, ``model_check.rst``, M-5).
 
-The reference model takes a register write at the acknowledge, 12 cycles
-after the top does. A start written within that window of a ``cam_first``
-makes the reference disagree with the design, so runs ``dropped_first`` at
-offsets 44 to 50 fail in the comparison whatever the release rule is.
+The 1.1 testbench's reference model takes a register write at the
+acknowledge, 12 cycles after the top does, so its runs ``dropped_first`` at
+offsets 44 to 50 fail in the comparison whatever the release rule is. The
+1.2 testbench gives a ``START`` write its window; other register writes are
+still taken at the acknowledge.
 
 In release 1.1, an RTL fault that changes only ``METAL``, or holds a bit of
 ``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on the IHP part,
