@@ -394,7 +394,10 @@ fails on the 1.0 and 1.1 RTL.
        every lane's credit before any plane that follows a close. Every RTL
        run asserts the bound (``one_close_pending``). Testbench runs
        ``two_closes`` and ``dropped_first`` pass on the 1.2 RTL, and
-       ``dropped_first`` fails on the 1.0 and 1.1 RTL.
+       ``dropped_first`` fails on the 1.0 and 1.1 RTL. Closed by the release
+       run of release 1.2, whose own checks proved the bound with
+       ``make model-formal`` at commits ``be4540d`` and ``d3983e1``
+       (``runs/release_1.2.rst``).
    * - M-6
      - specification: where the 8 cycles are counted from, and that they
        apply to the ``cam_first`` of a new stack after a short last plane
