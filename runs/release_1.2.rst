@@ -58,6 +58,9 @@ checks of one release ran beside the next release's sign-off.
    * - ``.ci/run``, separate clone of ``c4b4c96``, empty ``HOME``
      - ``make ci``, 18 of 18 steps passed
      - 1,618 s
+   * - ``.ci/run``, separate clone of ``a8d5a42``, empty ``HOME``
+     - ``make ci``, 18 of 18 steps passed
+     - 1,455 s
 
 ``bench-1.2-sweep-bad`` wrote its log into its build folder before anything
 had made that folder, which the working build already had, so in the fresh
