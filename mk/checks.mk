@@ -296,6 +296,10 @@ flat-timing-bad:
 	@missed=0; \
 	$(call check_expect,heavy_lane_wires,^FAIL setup func slow,$(call check_flat_run,$(check_flat_bad)/heavy_lane_wires.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/heavy_lane_wires)); \
 	$(call check_expect,missing_lane_nets,^FAIL parasitics: [1-9],$(call check_flat_run,$(check_flat_bad)/missing_lane_nets.log,func,slow,$(check_top_sdc)/func.sdc,$(check_flat_bad)/missing_lane_nets)); \
+	echo $$missed > $(check_flat_bad)/missed
+
+# make alone on this line, since make runs it even in a dry run
+	@missed=$$(cat $(check_flat_bad)/missed 2>/dev/null || echo 1); \
 	for extraction in signoff router; do \
 	  $(MAKE) --no-print-directory flat-timing-bad-hold CHECK_EXTRACTION=$$extraction || missed=1; \
 	done; \

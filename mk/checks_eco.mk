@@ -47,8 +47,11 @@ revision-ties-bad:
 BASE_LAYERS_RECORD ?= runs/base_layers.csv
 eco_base = $(ECO_CHECKS_BUILD)/base_layers
 eco_layer_table = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-eco_lane_gds = $(ECO_LANE_BUILD)/filled.gds
-eco_top_gds = $(ECO_TOP_BUILD)/filled.gds
+# the layouts to judge; a release's own checks name theirs here and leave the build rules alone
+LAYERS_LANE_GDS ?= $(ECO_LANE_BUILD)/filled.gds
+LAYERS_TOP_GDS ?= $(ECO_TOP_BUILD)/filled.gds
+eco_lane_gds = $(LAYERS_LANE_GDS)
+eco_top_gds = $(LAYERS_TOP_GDS)
 
 # $(call eco_base_run,LOG,LEVELS,ACTION) passes on exit 0 and a PASS line
 eco_base_run = $(ECO_PYTHON) checks/base_layers.py --lyp $(eco_layer_table) $(addprefix --level ,$(2)) $(3) > $(1) 2>&1; \

@@ -104,13 +104,14 @@ early-top-database:
 	$(call signoff_judge,signoff/isabela_dsr.toml,--early $(EARLY_TOP_DATABASE),$(CI_BUILD)/signoff/early_top)
 
 # every step runs, each in its own make, and any failure fails ci
-ci_steps := function-top-1.2 function-lane-1.2 model-formal-lane3 bench-1.2-sweep-1.1 function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad \
+ci_steps := make-rules make-rules-bad function-top-1.2 function-lane-1.2 model-formal-lane3 bench-1.2-sweep-1.1 function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad \
   function-top function-lane place-lane check-lane check-lane-bad check-placed-lane check-placed-lane-bad equivalence-lane \
   early-lane early-top
 ci_released_steps := function-top function-lane function-top-eco function-lane-eco
-ci_make = $(MAKE) --no-print-directory CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 BENCH_R12_BUILD=$(CI_BUILD)/tb12 \
-  TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb \
+ci_make_vars = CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 BENCH_R12_BUILD=$(CI_BUILD)/tb12 \
+  TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb MAKE_RULES_BUILD=$(CI_BUILD)/make_rules \
   SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIVALENCE_THREADS=$(CI_THREADS)
+ci_make = $(MAKE) --no-print-directory $(ci_make_vars)
 
 ci:
 	@mkdir -p $(CI_BUILD)/ci

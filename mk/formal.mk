@@ -55,6 +55,11 @@ model-formal: rtl-1.2
 	  || { echo "model-formal: $$task did not pass"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0 || echo "model-formal: $$failed of $(words $(formal_tasks)) tasks failed, see $(formal_out)/one_close.log"; \
+	echo $$failed > $(formal_out)/one_close.failed
+
+# Lane 3 goes on after a failure of the others. Make runs a line that calls it even in a dry run, so the
+# line calls make alone.
+	@failed=$$(cat $(formal_out)/one_close.failed 2>/dev/null || echo 1); \
 	if [ -n "$(filter 3,$(FORMAL_LANES))" ]; then \
 	  $(MAKE) --no-print-directory -C $(formal_root) model-formal-lane3 || failed=$$((failed + 1)); \
 	fi; \

@@ -10,8 +10,10 @@ ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FULL_LAYERS_RECORD ?= runs/full_layers.csv
 full_layers = $(ECO_CHECKS_BUILD)/full_layers
 full_layers_table = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-full_layers_lane = $(ECO_LANE_BUILD)/filled.gds
-full_layers_top = $(ECO_TOP_BUILD)/filled.gds
+LAYERS_LANE_GDS ?= $(ECO_LANE_BUILD)/filled.gds
+LAYERS_TOP_GDS ?= $(ECO_TOP_BUILD)/filled.gds
+full_layers_lane = $(LAYERS_LANE_GDS)
+full_layers_top = $(LAYERS_TOP_GDS)
 full_layers_levels = dsr_lane=$(full_layers_lane) isabela_dsr=$(full_layers_top)
 
 # $(call full_layers_run,LOG,LEVELS,ACTION) passes on exit 0 and a PASS line

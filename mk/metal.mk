@@ -108,7 +108,7 @@ signoff-metal: metal-top reference-metal
 # the changed top's own checks: ties, base layers against 1.1's record, flat timing on its sign-off's extraction,
 # cycle match of its routed netlist with the sky130 reference of the 1.1 RTL
 metal_check_vars = CHECKS_BUILD=$(METAL_CHECKS) ECO_CHECKS_BUILD=$(METAL_CHECKS) \
-  REVISION_METAL=1 REVISION_TIES_DEF=$(METAL_BUILD)/final.def ECO_TOP_BUILD=$(METAL_BUILD) \
+  REVISION_METAL=1 REVISION_TIES_DEF=$(METAL_BUILD)/final.def LAYERS_TOP_GDS=$(METAL_BUILD)/filled.gds \
   CHECK_SIGNOFF=$(METAL_SIGNOFF) CHECK_LANE_SIGNOFF=$(ECO_SIGNOFF)/dsr_lane CHECK_TOP_SYNTH=$(METAL_BUILD)/synth.v CHECK_TOP_ROUTED=$(METAL_BUILD)/final.v \
   CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
   CHECK_TOP_DEF=$(METAL_BUILD)/final.def CHECK_LANE_DEF=$(ECO_LANE_BUILD)/final.def \

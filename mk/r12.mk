@@ -43,8 +43,7 @@ R12_SIGNOFF ?= build/signoff/r12
 R12_CHECKS ?= build/own_checks_r12
 R12_LAYERS_RECORD ?= runs/full_layers_1.2.csv
 
-# The own checks take ECO_TOP_BUILD for the layout they check, so the routed 1.1 top that the change starts
-# from has a name of its own.
+# the routed 1.1 top that the change starts from
 R12_BASE_BUILD ?= $(ECO_TOP_BUILD)
 r12_base = $(R12_BASE_BUILD)/final.odb
 r12_views = $(R12_BASE_BUILD)/views
@@ -171,8 +170,8 @@ signoff-1.2-top: signoff-1.2-lane views-lane gds-top eco-top top-1.2 reference-1
 
 # own checks of 1.2: ties with METAL 1, base layers against 1.1's record, flat timing on 1.2's sign-off
 # extraction, cycle match with the sky130 reference of 1.1 and every layer against 1.2's record
-r12_check_vars = CHECKS_BUILD=$(R12_CHECKS) ECO_CHECKS_BUILD=$(R12_CHECKS) R12_BASE_BUILD=$(R12_BASE_BUILD) \
-  REVISION_METAL=1 REVISION_TIES_DEF=$(R12_BUILD)/final.def ECO_TOP_BUILD=$(R12_BUILD) CHECK_SIGNOFF=$(R12_SIGNOFF) \
+r12_check_vars = CHECKS_BUILD=$(R12_CHECKS) ECO_CHECKS_BUILD=$(R12_CHECKS) \
+  REVISION_METAL=1 REVISION_TIES_DEF=$(R12_BUILD)/final.def LAYERS_TOP_GDS=$(R12_BUILD)/filled.gds CHECK_SIGNOFF=$(R12_SIGNOFF) \
   CHECK_TOP_SYNTH=$(R12_BUILD)/synth.v CHECK_TOP_ROUTED=$(R12_BUILD)/final.v \
   CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
   CHECK_TOP_DEF=$(R12_BUILD)/final.def CHECK_LANE_DEF=$(ECO_LANE_BUILD)/final.def \
