@@ -67,12 +67,13 @@ $(R12_BUILD)/edit.hash: r12-hashes
 $(R12_BUILD)/edit.odb: $(R12_BUILD)/edit.hash
 	$(call r12_stage,r12_edit,R12_BASE=$(r12_base) $(ROUTER_RUN) eco/1.2/flow/edit.tcl)
 
-# the changed nets routed in an incremental session, with no marker, no antenna violation and no new cell
+# the changed nets routed in an incremental session, with no marker and no antenna violation
+# no new cell, and every cell as placed in the routed 1.1 top, whose DEF the stage reads
 $(R12_BUILD)/route.hash: $(R12_BUILD)/edit.odb r12-hashes
-	$(call stage_hash,$< eco/1.2/flow/route.tcl $(r12_flow),$(ROUTER_VERSION))
+	$(call stage_hash,$< $(R12_BASE_BUILD)/final.def eco/1.2/flow/route.tcl $(r12_flow),$(ROUTER_VERSION))
 
 $(R12_BUILD)/route.odb: $(R12_BUILD)/route.hash
-	$(call r12_stage,r12_route,ECO_FROM=$(R12_BUILD)/edit.odb ECO_TO=$@ $(ROUTER_RUN) eco/1.2/flow/route.tcl)
+	$(call r12_stage,r12_route,R12_BASE=$(r12_base) ECO_FROM=$(R12_BUILD)/edit.odb ECO_TO=$@ $(ROUTER_RUN) eco/1.2/flow/route.tcl)
 
 $(R12_BUILD)/final.hash: $(R12_BUILD)/route.odb r12-hashes
 	$(call stage_hash,$< eco/metal/flow/finish.tcl eco/flow/common/slack.tcl $(r12_flow),$(ROUTER_VERSION))
@@ -179,7 +180,7 @@ r12_check_vars = CHECKS_BUILD=$(R12_CHECKS) ECO_CHECKS_BUILD=$(R12_CHECKS) \
   CHECK_TOP_VIEWS=$(r12_views) CHECK_RTL="$(r12_rtl)" \
   SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)" \
   FULL_LAYERS_RECORD=$(R12_LAYERS_RECORD)
-r12_own_checks := revision-ties base-layers flat-timing cycle-match full-layers new-paths-1.2-bad
+r12_own_checks := revision-ties base-layers flat-timing cycle-match full-layers new-paths-1.2-bad route-1.2-bad
 
 own-checks-1.2-layout: reference-1.2 top-1.2
 	@$(MAKE) --no-print-directory own-checks $(r12_check_vars) own_checks="$(r12_own_checks)"
