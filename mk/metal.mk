@@ -56,14 +56,27 @@ $(METAL_BUILD)/reports/metal_nets.txt: $(METAL_BUILD)/final.odb eco/metal/flow/c
 	$(call metal_stage,metal_compare,python3 eco/metal/flow/compare.py --before $(ECO_TOP_BUILD)/final.def \
 	  --after $(METAL_BUILD)/final.def --nets $@ --layers $(METAL_BUILD)/reports/metal_layers.txt)
 
-# the layers of the filled GDS that differ from 1.1's record, which are the masks the change needs
+# The layers of the filled GDS that differ from 1.1's record are the masks that the change needs. A metal-only
+# change may differ only at the top, in Metal1 to Metal4, Via1 to Via3 and their fill, and must differ somewhere.
+metal_mask_layers := ^isabela_dsr [0-9]+/[0-9]+ (Metal[1-4]|Via[1-3])[.](drawing|filler):
+metal_mask_names := Metal1 to Metal4, Via1 to Via3 and their fill
+
+# $(call metal_masks_judge,COMPARISON LOG,REPORT) lists each differing layer as mask or outside
+metal_masks_judge = grep -qE '^(PASS|FAIL) full layers: ' $(1) || { cat $(1); echo "$@: the layer comparison did not finish" >&2; exit 1; }; \
+  awk -v allowed='$(metal_mask_layers)' \
+    '/^FAIL full layers: / { next } \
+     /^FAIL / { layer = substr($$0, 6); if (layer ~ allowed) { print "mask " layer; masks++ } else { print "outside " layer; outside++ }; next } \
+     END { if (outside) printf "FAIL masks: %d layers differ from the 1.1 record outside $(metal_mask_names)\n", outside; \
+       else if (!masks) print "FAIL masks: no layer differs from the 1.1 record"; \
+       else printf "PASS masks: %d layers differ from the 1.1 record, all in $(metal_mask_names)\n", masks; \
+       exit (outside || !masks) }' $(1) > $(2); \
+  status=$$?; cat $(2); test $$status -eq 0
+
 $(METAL_BUILD)/reports/metal_masks.txt: $(METAL_BUILD)/filled.gds checks/full_layers.py runs/full_layers.csv
 	@mkdir -p $(@D)
 	@timeout 900 $(STREAM_PYTHON) checks/full_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --level dsr_lane=$(ECO_LANE_BUILD)/filled.gds --level isabela_dsr=$< --compare runs/full_layers.csv > $@.log 2>&1; \
-	  grep -qE '^(PASS|FAIL) full layers: ' $@.log || { cat $@.log; echo "metal-top: the layer comparison did not finish" >&2; exit 1; }
-	@grep -E '^(FAIL|PASS) ' $@.log | grep -vE '^PASS (dsr_lane|isabela_dsr) ' > $@
-	@cat $@
+	  $(call metal_masks_judge,$@.log,$@) || { rm -f $@; exit 1; }
 
 # the 1.1 lane and the kit's cells merged into the DEF, and fill made again on every layer
 metal_lef = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(top_macros:%=$(kit_sram)/lef/%.lef) $(metal_views)/dsr_lane.lef

@@ -53,7 +53,7 @@ r12_flow = $(common_flow) flow/common/route_config.tcl /opt/signoff/sdc.tcl flow
 r12_env = PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(R12_BUILD) DESIGN=isabela_dsr BLOCK_VIEW_DIR=$(r12_views) TMPDIR=/tmp
 r12_stage = $(call stage_run,isabela_dsr,$(R12_BUILD),$(r12_env),$(1),$(2))
 
-.PHONY: top-1.2 r12-hashes reference-1.2 new-paths-1.2-bad signoff-1.2-lane signoff-1.2-top own-checks-1.2 own-checks-1.2-layout \
+.PHONY: top-1.2 r12-hashes reference-1.2 new-paths-1.2-bad masks-1.2-bad signoff-1.2-lane signoff-1.2-top own-checks-1.2 own-checks-1.2-layout \
   full-layers-record-1.2 full-layers-1.2 pictures-1.2
 top-1.2: $(R12_BUILD)/filled.gds $(R12_BUILD)/reports/r12_nets.txt $(R12_BUILD)/reports/new_paths.txt \
   $(R12_BUILD)/reports/r12_masks.txt
@@ -121,14 +121,27 @@ new-paths-1.2-bad:
 	  $(subst $(R12_BUILD)/reports/r12_changed_nets.txt,$(r12_paths_bad)/missing_net.txt,$(call r12_paths,func,slow,$(r12_slew_bound)))); \
 	test $$missed -eq 0
 
-# the layers of the filled GDS that differ from 1.1's record, which are the masks the change needs
+# the layers that differ from 1.1's record, which must be metal-only masks (metal_masks_judge in metal.mk)
 $(R12_BUILD)/reports/r12_masks.txt: $(R12_BUILD)/filled.gds checks/full_layers.py runs/full_layers.csv
 	@mkdir -p $(@D)
 	@timeout 900 $(STREAM_PYTHON) checks/full_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --level dsr_lane=$(ECO_LANE_BUILD)/filled.gds --level isabela_dsr=$< --compare runs/full_layers.csv > $@.log 2>&1; \
-	  grep -qE '^(PASS|FAIL) full layers: ' $@.log || { cat $@.log; echo "top-1.2: the layer comparison did not finish" >&2; exit 1; }
-	@grep -E '^(FAIL|PASS) ' $@.log | grep -vE '^PASS (dsr_lane|isabela_dsr) ' > $@
-	@cat $@
+	  $(call metal_masks_judge,$@.log,$@) || { rm -f $@; exit 1; }
+
+# the comparison of 1.2 with a base layer changed, with the lane changed, and with nothing changed
+r12_masks_bad = $(R12_CHECKS)/masks_bad
+
+masks-1.2-bad:
+	@mkdir -p $(r12_masks_bad)
+	@$(call check_require,$(R12_BUILD)/reports/r12_masks.txt.log)
+	@missed=0; \
+	for case in base_layer lane_layer unchanged; do \
+	  sed -f tests/cases/masks/$$case.sed $(R12_BUILD)/reports/r12_masks.txt.log > $(r12_masks_bad)/$$case.log || exit 1; \
+	done; \
+	$(call check_expect,base_layer,^FAIL masks: 1 layers differ from the 1.1 record outside,$(call metal_masks_judge,$(r12_masks_bad)/base_layer.log,$(r12_masks_bad)/base_layer.txt)); \
+	$(call check_expect,lane_layer,^FAIL masks: 1 layers differ from the 1.1 record outside,$(call metal_masks_judge,$(r12_masks_bad)/lane_layer.log,$(r12_masks_bad)/lane_layer.txt)); \
+	$(call check_expect,unchanged,^FAIL masks: no layer differs,$(call metal_masks_judge,$(r12_masks_bad)/unchanged.log,$(r12_masks_bad)/unchanged.txt)); \
+	test $$missed -eq 0
 
 # the 1.1 lane and the kit's cells merged into the DEF, and fill made again on every layer
 r12_lef = $(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(top_macros:%=$(kit_sram)/lef/%.lef) \
@@ -180,7 +193,7 @@ r12_check_vars = CHECKS_BUILD=$(R12_CHECKS) ECO_CHECKS_BUILD=$(R12_CHECKS) \
   CHECK_TOP_VIEWS=$(r12_views) CHECK_RTL="$(r12_rtl)" \
   SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)" \
   FULL_LAYERS_RECORD=$(R12_LAYERS_RECORD)
-r12_own_checks := revision-ties base-layers flat-timing cycle-match full-layers new-paths-1.2-bad route-1.2-bad
+r12_own_checks := revision-ties base-layers flat-timing cycle-match full-layers new-paths-1.2-bad route-1.2-bad masks-1.2-bad
 
 own-checks-1.2-layout: reference-1.2 top-1.2
 	@$(MAKE) --no-print-directory own-checks $(r12_check_vars) own_checks="$(r12_own_checks)"
