@@ -858,9 +858,142 @@ passes on exit 0 with the line ``PASS full layers``, when every recorded
 layer of every level is drawn with its shape count and checksum, every drawn
 layer is in the record and every level was given a layout. It fails in the
 cases of ``base-layers`` and also on a GDS whose top cells are not the level
-alone. ``ECO_LANE_BUILD`` and ``ECO_TOP_BUILD`` point it at another build,
-which is how ``metal_masks.txt`` of run T7 lists the layers that a metal-only
-change alters.
+alone. ``LAYERS_LANE_GDS`` and ``LAYERS_TOP_GDS`` name the two layouts, and
+``base-layers`` reads the same variables. The own checks of T7 and of release
+1.2 set them to their own top and leave the build variables alone, so a
+layout, fill or synthesis rule is the same in the check's make as in the
+build's.
+
+Metal-only masks
+----------------
+
+The GDS stage of run T7 and of release 1.2 compares the filled top and the
+1.1 lane with ``runs/full_layers.csv``, the record of release 1.1. The layers
+that differ are the masks that the change needs, and the stage writes them
+to ``metal_masks.txt`` or ``r12_masks.txt``, one ``mask`` line each. A
+metal-only change may alter only the top's Metal1 to Metal4, Via1 to Via3 and
+their fill. The stage fails with ``FAIL masks`` on a layer outside that set,
+listed as ``outside``, on any layer of the lane, on a comparison that did not
+finish, and when no layer differs at all. It passes with ``PASS masks`` and
+the count. The full comparison, whose own closing line counts the changed
+layers as faults against 1.1's record, stays in the ``.log`` beside the
+report.
+
+``make masks-1.2-bad`` judges three edits of release 1.2's comparison log
+(``tests/cases/masks/``): the top's Activ changed, the lane's Metal1
+changed, and every layer as recorded. Each must end in ``FAIL masks``.
+
+Release 1.2 route stage
+-----------------------
+
+The route stage of release 1.2 (``eco/1.2/flow/route.tcl``) routes the nets
+that the edit left without wire, and four guards can stop it. Detailed route
+must leave no DRC marker, every signal net with two or more pins must
+have wire, and no antenna violation may be left after the bridges of
+``repair_antennas -jumper_only``. Every instance must also keep the name,
+master, location and orientation that it has in the routed 1.1 top, and none
+may be added or removed. That top is read from the ``COMPONENTS`` section of
+the ``final.def`` beside ``R12_BASE``, because a session holds one database.
+A component line that cannot be read, or a count that differs from the
+section's header, stops the stage as well.
+
+``make route-1.2-bad`` makes five databases from
+``build/r12/isabela_dsr/edit.odb`` with the scripts in
+``tests/cases/r12_route/`` and routes each of them in its own folder under
+``build/own_checks_r12/route_bad/``, at 4 threads. It writes nothing under
+``build/r12/``. Four cases must stop the stage with their guard's message.
+The fifth gives the bridges a violation to mend, and passes when the stage
+either passes with every cell as in the 1.1 top or stops at a guard. The
+target prints which of the two happened. It fails when a message is missing,
+a case database is not written or the fifth case leaves the bridges nothing
+to mend. The target takes about 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit of the database
+     - expected stop
+   * - ``moved_filler.tcl``
+     - ``FILLER_100_3086`` moved one site (0.48 um) east, over its neighbour
+     - ``cells differ from the routed 1.1 top``, with the filler named
+   * - ``special_net.tcl``
+     - ``u_pixel_distribution.first_or_close_n`` marked special, which
+       global and detailed route skip
+     - ``nets left without wires``, with that net named
+   * - ``spare_obstruction.tcl``
+     - a Metal2 obstruction over the whole spare NOR
+       ``spare_fifo_west_0_nor2_0``
+     - ``detailed route left DRC markers``
+   * - ``antenna_strict.tcl``
+     - the cumulative area ratio of Metal2 at 50 in place of 200
+     - ``antenna violations left after bridging``
+   * - ``antenna_dont_touch.tcl``
+     - the cumulative area ratio of Metal2 at 100, and ``dont_touch`` on net
+       ``_0525_``, one of the ten nets of the 1.1 top above that ratio
+     - none needed
+
+The DRC case uses an obstruction and not a lower limit on the detailed
+route's iterations, so the stage runs with the settings of the flow and has no
+setting that only the check uses. The obstruction leaves five Metal2 shorts
+on the NOR's three nets. An obstruction on Metal1 over one pin alone left no
+marker.
+
+Detailed route mends antenna violations itself before the stage counts them,
+with bridges in every case run here, so a violation reaches
+``repair_antennas`` only on a net under ``dont_touch``, as the spare tie nets
+are. In ``antenna_dont_touch`` detailed route bridged the other nine nets and
+left ``_0525_``. The stage then counted 1 violation before the bridges and 0
+after, and passed with its 47,705 cells as in the 1.1 top. In
+``antenna_strict`` the stage counted 86 violations before the bridges and 86
+after, 85 of them on nets into the lanes, which bridges cannot mend.
+
+The cases cover the routed 1.1 top and its real edit only. The cell guard
+reads the DEF, so placement status and cell properties are not compared.
+
+Make rules
+----------
+
+A check reads the layouts and netlists that it judges through its own
+variables, so that every file of a build is made by one rule in every make.
+``make make-rules`` runs ``checks/make_rules.py``, which dry-runs
+(``make -n``) the release goals ``signoff``, ``signoff-1.1``, ``signoff-1.0``,
+``metal``, ``handoff`` and ``ci``, and each step of ``ci`` with the variables
+that ``ci`` passes it, eight at a time. In a dry run make still runs a
+recipe line that calls ``$(MAKE)``, so the sub-makes are read too. Each make
+prints a trace line when ``MAKE_RULES_TRACE`` is set, and the check counts
+them. Because make runs the whole of such a line, the flow's tools (the
+router, synthesis, the simulator, equivalence, ``sby``, ``sta``, KLayout,
+``signoff`` and a few more) are replaced on ``PATH`` by stand-ins that log
+the call and fail, and only a version query passes through.
+
+A goal fails when make warns of an overriding or ignored recipe, when a tool
+was started, when ``make -n`` exits non-zero or does not finish in 900 s, and
+when fewer makes are traced than the goal must call. The check passes with
+``PASS make rules``. It runs first in ``make ci`` and takes about a minute.
+
+A sub-make that a recipe calls through another variable, as ``ci`` and the
+testbench targets call theirs, is not run by ``make -n``. The check reaches
+``ci``'s steps by running them itself. The testbench sub-makes are covered
+only by the logs of a real run, which the release runs search for the same
+warnings.
+
+``make make-rules-bad`` runs the check on four goals that must fail, and runs
+in ``make ci`` after it. The first is the 1.2 layer check's sub-make as it
+was called before (``tests/cases/make_rules/old_sub_make.mk``). It passes
+``ECO_TOP_BUILD=build/r12/isabela_dsr`` and so gives ten rules of
+``build/r12/isabela_dsr/`` a second recipe, ``synth.v`` among them. The
+others are ``sby`` on the same line as a sub-make, a goal that does not exist
+and a goal with no sub-make where two makes are expected.
+
+On the make files of release 1.2 as landed (``5c01534``), the check failed
+four goals. ``signoff`` gave ten rules of ``build/r12/isabela_dsr/`` a second
+recipe, and its dry run started ``sby`` for lanes 0 to 2 of the one-close
+proof and ``sta`` twice for the flat-timing bad inputs, because those shared
+a line with a sub-make. ``signoff-1.1`` started the same two ``sta`` runs.
+``metal`` gave eleven rules of ``build/metal/isabela_dsr/`` a second recipe
+and ``handoff`` ten of ``build/r12/isabela_dsr/``. Those two recipes now call
+make on a line of its own.
 
 Register port nets
 ------------------
