@@ -268,6 +268,19 @@ not counted in either figure.
      - 11,276
      - 3,329
      - 48,433
+   * - placed instances, runs L6 and T8
+     - 15,890
+     - 7,749
+     - 71,309
+   * - logic cells, runs L6 and T8
+     - 11,276
+     - 3,306
+     - 48,410
+
+Run T8 counts 23 fewer logic cells at the top than T6 with the same placed
+instances. Sign-off counts logic cells in the level's reference netlist, and
+T8's reference is the 1.2 RTL synthesized afresh (3,463 cells against 3,493
+for 1.1), while its layout is T6's with two spare cells put to use.
 
 Every accepted width stays below the estimate, and 10 comes nearest, so
 ``FRACTION_BITS`` is 10. Counted as the requirements count, the lane is about
