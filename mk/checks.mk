@@ -538,6 +538,9 @@ own_checks := cycle-match cycle-match-bad four-state four-state-bad scan-shift s
   flat-timing flat-timing-bad tm2-spacing tm2-spacing-bad top-floorplan top-floorplan-bad \
   antenna-strict antenna-strict-bad fill-flat fill-flat-bad
 
+# Make runs the loop below even in a dry run, since it calls make, and a dry run must write no summary.
+make_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@rm -f $(CHECKS_BUILD)/summary.txt
@@ -547,7 +550,7 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check; status=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
 	  result=PASS; test $$status -eq 0 || result=FAIL; \
-	  printf '%-18s %-6s %8s\n' $$check $$result $$seconds >> $(CHECKS_BUILD)/summary.txt; \
+	  $(if $(make_dry_run),,printf '%-18s %-6s %8s\n' $$check $$result $$seconds >> $(CHECKS_BUILD)/summary.txt;) \
 	done
 	@echo
 	@printf '%-18s %-6s %8s\n' check result seconds
