@@ -177,6 +177,9 @@ T8 is release 1.2: T6 with the pixel distribution's release rule changed
 through one NOR2 and one inverter of a spare group and ``METAL`` bit 0 moved
 as in T7 (``T8.rst``). Its cells, fillers and base layers are T6's, and the
 lane of release 1.2 is L6, signed off again under 1.2's configuration.
+T8 and L6 were rebuilt at ``b32d003``, after the flow fixes that followed
+the release, with every sign-off figure and every filled GDS unchanged
+(``rebuild_1.2.rst``).
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on

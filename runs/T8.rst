@@ -209,5 +209,6 @@ release run (``release_1.2.rst``) rebuilt T8 from a depth-1 clone of
 ``be4540d``, with a filled GDS byte for byte the same and the same sign-off
 figures. The router's stages took
 under 2 s, the fill 143 s, the lane's sign-off 391 s and the top's 999 s
-(DRC 994 s). Not checked: the route stage's jumper mend of an antenna never
-ran, because no violation came up, and it has no bad case of its own.
+(DRC 994 s). Not checked in this run: the route stage's jumper mend of an
+antenna never ran, because no violation came up. Its guards were later given
+bad inputs of their own (``make route-1.2-bad``, ``rebuild_1.2.rst``).
