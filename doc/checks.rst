@@ -38,15 +38,17 @@ a script error and a time-out fail the target that needs it.
 Release 1.2 runs 1.1's checks on its top and adds its own.
 ``new-paths-1.2-bad`` shows that the report of the change's new paths and nets
 fails on a slew bound set too low and on a net that is missing.
-``full-layers`` compares both filled GDS with ``runs/full_layers_1.2.csv``,
+``route-1.2-bad`` sees each guard of the route stage stop it, and
+``masks-1.2-bad`` sees the mask list fail on a layer outside the metal
+masks. ``full-layers`` compares both filled GDS with ``runs/full_layers_1.2.csv``,
 and ``revision-ties`` expects ``METAL`` 1. The fix itself is checked by the
 one-close proof on the 1.2 RTL (``make model-formal``) with its bad inputs, the
 1.1 RTL among them, the ``queue_drained`` proof, and the 1.2 testbench's
 sweep on the 1.1 RTL, its two hand-made faults of the new rule, and the bad
 inputs of the release bound and of the sweep (``doc/verification.rst`` and
 ``doc/model_check.rst``). ``make signoff`` signs off release 1.2 and runs them
-all with ``make own-checks-1.2``, with output in ``build/own_checks_r12/``.
-That target reads the top from ``build/r12/isabela_dsr/``, its sign-off runs
+all with ``make own-checks-1.2`` (45 targets), with output in
+``build/own_checks_r12/``. That target reads the top from ``build/r12/isabela_dsr/``, its sign-off runs
 from ``build/signoff/r12/``, 1.1's lane and 1.1's sky130 reference.
 
 ``make signoff-1.0`` signs off release 1.0 and then runs ``make own-checks`` on
