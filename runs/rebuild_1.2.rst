@@ -51,6 +51,11 @@ commit that leaves a dry run's summary unwritten, beside the 1.2 sign-off.
        checks passed) and ``isabela_dsr`` (31 passed) with 1.0's
        configurations, and all 18 own-check targets of 1.0 passed
      - 2,470 s
+   * - ``make metal`` at ``b32d003``, after the three above
+     - run T7 again: ``PASS masks: 6 layers``, SIGNOFF PASS for
+       ``isabela_dsr`` (32 checks passed) with T7's configuration, and its
+       4 own checks passed
+     - 1,493 s
    * - ``.ci/run``, separate clone of ``ffb497d``, empty ``HOME``
      - ``make ci``, 20 of 20 steps passed, ``make-rules`` and
        ``make-rules-bad`` among them
@@ -64,7 +69,7 @@ filled GDS of the 1.1 lane, the 1.1 top and the 1.2 top are byte for byte
 those of the release run (SHA-256 beginning ``4cb350b67a8c``,
 ``567f4fb2ea8a`` and ``4e58283f060d``).
 
-No log of the three goals holds an ``overriding recipe`` or
+No log of the four goals holds an ``overriding recipe`` or
 ``ignoring old recipe`` warning (``grep -c`` gave 0 on each).
 
 The route stage's guards, from ``route-1.2-bad`` in this run:
