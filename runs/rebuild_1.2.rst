@@ -60,6 +60,9 @@ commit that leaves a dry run's summary unwritten, beside the 1.2 sign-off.
      - ``make ci``, 20 of 20 steps passed, ``make-rules`` and
        ``make-rules-bad`` among them
      - 1,657 s
+   * - ``.ci/run``, separate clone of ``6f4b206``, empty ``HOME``
+     - ``make ci``, 20 of 20 steps passed
+     - 1,872 s
 
 Every sign-off figure of both 1.2 levels equals that of the release run
 (``release_1.2.rst``) but the testbench's run time: lane +0.967 ns setup and
