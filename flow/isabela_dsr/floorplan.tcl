@@ -135,6 +135,11 @@ foreach inst $lanes {
 }
 
 # ties
+# REVISION keeps one tie pair a field bit, one cell of each pair open, so that a later change can move
+# the bit to the other cell in metal alone. The pairs are kept out of the tie repair.
+set revision_ties [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_register_file.u_revision_code/*]
+foreach name $revision_ties { [$block findInst $name] setDoNotTouch 1 }
+puts "revision tie cells kept: [llength $revision_ties]"
 foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout -separation 1.0 [join $tie /]
 }

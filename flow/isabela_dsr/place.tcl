@@ -6,6 +6,19 @@ set block [ord::get_db_block]
 
 global_placement -density $place_density
 
+# the open cell of each REVISION tie pair beside the cell that drives the bit
+foreach inst [$block getInsts] {
+  if {![string match u_register_file.u_revision_code/* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  regexp {^(.*)_(high|low)$} [$inst getName] -> bit side
+  set partner [$block findInst ${bit}_[expr {$side eq "high" ? "low" : "high"}]]
+  if {$partner eq "NULL"} { error "no partner of [$inst getName]" }
+  lassign [$partner getLocation] x y
+  $inst setLocation $x $y
+}
+
 # the top's two chains by location
 set chains [stitch_scan_chains $block $scan_chains $scan_chain_limit $scan_strip_height]
 set chain_report [open $build/scan_chains.txt w]
