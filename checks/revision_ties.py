@@ -82,11 +82,44 @@ def read_def(def_file):
     return masters, status, nets, pin_nets
 
 
+def synthesized_bit(item, pair, masters, nets, pin_nets, tie_masters, fail):
+    """The bit's value from the one cell of its pair whose output net has a load."""
+    driving = []
+    for side, cell in pair.items():
+        if cell not in masters:
+            return None
+        output = TIE_CELLS[side][1]
+        cell_nets = pin_nets.get((cell, output), [])
+        if len(cell_nets) > 1:
+            fail(item, f"{cell}/{output} is on {len(cell_nets)} nets")
+            return None
+        for net in cell_nets:
+            loads = [(load, load_pin) for load, load_pin in nets[net] if (load, load_pin) != (cell, output)]
+            ties = [load for load, _ in loads if masters.get(load) in tie_masters]
+            if ties:
+                fail(item, f"net {net} of {cell} also reaches the tie cells {', '.join(ties[:4])}")
+                return None
+            driven = [f"{load}/{load_pin}" for load, load_pin in loads if not masters.get(load, "").startswith(PASSIVE_MASTERS)]
+            if driven:
+                driving.append((side, cell, net, driven))
+    if len(driving) != 1:
+        names = ", ".join(cell for _, cell, _, _ in driving) or "neither cell"
+        fail(item, f"{len(driving)} cells of the pair drive logic ({names}), not exactly one")
+        return None
+    side, cell, net, driven = driving[0]
+    value = TIE_CELLS[side][2]
+    print(f"{item}: net {net}, tied by {cell}, read by {', '.join(driven[:3])}, value {value}")
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--kit", type=lambda value: int(value, 0), required=True)
     parser.add_argument("--metal", type=lambda value: int(value, 0), required=True)
+    parser.add_argument("--reader", choices=("patch", "synthesized"), default="patch",
+                        help="patch: each bit is read by the ECO's cell revision_read_N; "
+                             "synthesized: the read logic has no known names, so each bit's net is found from its pair")
     args = parser.parse_args()
 
     try:
@@ -124,6 +157,12 @@ def main():
                     fail(item, f"{cell} is a {masters[cell]}, not a {master}")
                 elif status[cell] not in PLACED:
                     fail(item, f"{cell} is {status[cell]}")
+
+            if args.reader == "synthesized":
+                value = synthesized_bit(item, pairs[item], masters, nets, pin_nets, tie_masters, fail)
+                if value is not None:
+                    values[item] = value
+                continue
 
             # the bit's net, from the read cell's input
             reader = f"{PREFIX}.revision_read_{read_bit}"

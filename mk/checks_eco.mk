@@ -10,10 +10,13 @@ ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 REVISION_KIT ?= 1
 REVISION_METAL ?= 0
 REVISION_TIES_DEF ?= $(ECO_TOP_BUILD)/final.def
+# patch: the read cells of release 1.1's ECO; synthesized: a top laid out from RTL with the wrapper
+REVISION_READER ?= patch
 eco_ties = $(ECO_CHECKS_BUILD)/revision_ties
 
 # $(call eco_ties_run,LOG,DEF[,METAL]) passes on exit 0 and a PASS line
-eco_ties_run = python3 checks/revision_ties.py --def $(2) --kit $(REVISION_KIT) --metal $(or $(3),$(REVISION_METAL)) > $(1) 2>&1; \
+eco_ties_run = python3 checks/revision_ties.py --def $(2) --kit $(REVISION_KIT) --metal $(or $(3),$(REVISION_METAL)) \
+  --reader $(REVISION_READER) > $(1) 2>&1; \
   status=$$?; cat $(1); test $$status -eq 0 && grep -q '^PASS revision ties' $(1)
 
 revision-ties:
@@ -22,10 +25,13 @@ revision-ties:
 	@$(call check_identify,$(REVISION_TIES_DEF))
 	@$(call eco_ties_run,$(eco_ties)/top.log,$(REVISION_TIES_DEF))
 
-# the top without the pair of METAL bit 2, after a sample block of 1.1's ties (METAL 0) has passed
+# the top without the pair of METAL bit 2, and the top against another METAL, after a sample block of
+# 1.1's ties (METAL 0) has passed
 eco_ties_bad = $(eco_ties)/bad
 eco_ties_pair = metal2
 eco_ties_sample = tests/cases/revision_ties/tie_block.def
+# the top held to a METAL value that its ties do not give
+eco_ties_other_metal = $(shell expr $(REVISION_METAL) + 1)
 
 revision-ties-bad:
 	@mkdir -p $(eco_ties_bad)
@@ -40,6 +46,7 @@ revision-ties-bad:
 	for side in high low; do \
 	  $(call check_expect,removed_pair $$side,^FAIL $(eco_ties_pair): u_register_file.u_revision_code.u_$(eco_ties_pair)_$$side is missing,cat $(eco_ties_bad)/removed_pair.log); \
 	done; \
+	$(call check_expect,other_metal,^FAIL METAL: reads 0x$(REVISION_METAL)$(check_comma) expected 0x$(eco_ties_other_metal),$(call eco_ties_run,$(eco_ties_bad)/other_metal.log,$(REVISION_TIES_DEF),$(eco_ties_other_metal))); \
 	test $$missed -eq 0
 
 # checksums of the layers below Metal1 of both levels, against the release record
