@@ -6,15 +6,15 @@ SBY ?= sby
 FORMAL_JOBS ?= 4
 FORMAL_LANES ?= 0 1 2 3
 
-# The sby files read release 1.2's patched copy of the pixel distribution. FORMAL_RTL=1.1 runs
-# copies of them on the file of releases 1.0 and 1.1 instead.
-FORMAL_RTL ?= 1.2
+# Every run reads a copy of the sby files with the pixel distribution of release 1.3, or with
+# FORMAL_RTL=1.1 the file of releases 1.0 and 1.1.
+FORMAL_RTL ?= 1.3
 formal_pixel_1.1 := rtl/common/dsr_pixel_distribution.sv
-formal_pixel_1.2 = $(r12_pixel)
+formal_pixel_1.3 := release/1.3/rtl/common/dsr_pixel_distribution.sv
 formal_pixel = $(formal_pixel_$(FORMAL_RTL))
 formal_out = $(formal_build)/formal/$(FORMAL_RTL)
 formal_lane3_out = $(formal_build)/formal_lane3/$(FORMAL_RTL)
-formal_release_check = test -n "$(formal_pixel)" || { echo "$@: FORMAL_RTL is 1.1 or 1.2, not $(FORMAL_RTL)"; exit 1; }
+formal_release_check = test -n "$(formal_pixel)" || { echo "$@: FORMAL_RTL is 1.1 or 1.3, not $(FORMAL_RTL)"; exit 1; }
 
 # copy $(3) of sby file $(1) that reads the pixel distribution from $(2)
 formal_sby_copy = sed 's|^dsr_pixel_distribution\.sv .*$$|dsr_pixel_distribution.sv $(2)|' $(1) > $(3) \
@@ -25,11 +25,11 @@ formal_sby_copy = sed 's|^dsr_pixel_distribution\.sv .*$$|dsr_pixel_distribution
 formal_mutant = sed $(addprefix -f ,$(1)) $(2) > $(3) && ! cmp -s $(2) $(3) \
   || { echo "$@: $(notdir $(1)) changed nothing"; exit 1; }
 
-# Lane 3 is decided by k-induction (model-formal-lane3), the other lanes by abc pdr. On 1.2 lanes 1
+# Lane 3 is decided by k-induction (model-formal-lane3), the other lanes by abc pdr. On 1.3 lanes 1
 # and 2 never hold a waiting close (idle1, idle2), so the covers of reach exist on 1.1 only.
 formal_pdr_lanes = $(filter-out 3,$(FORMAL_LANES))
 formal_tasks_1.1 = $(addprefix lane,$(formal_pdr_lanes)) monitor reach
-formal_tasks_1.2 = $(addprefix lane,$(formal_pdr_lanes)) $(addprefix idle,$(filter 1 2,$(FORMAL_LANES))) monitor
+formal_tasks_1.3 = $(addprefix lane,$(formal_pdr_lanes)) $(addprefix idle,$(filter 1 2,$(FORMAL_LANES))) monitor
 formal_tasks = $(formal_tasks_$(FORMAL_RTL))
 
 # sby log lines shortened to the task name
@@ -42,7 +42,7 @@ formal_results = grep -E 'engine_0: Property proved|summary: +(engine_0 .* retur
   model-formal-lane3-bench model-formal-lane3-bench-1.1-bad
 
 # sby resolves the files of one_close.sby from the project's root
-model-formal: rtl-1.2
+model-formal:
 	@$(formal_release_check)
 	@mkdir -p $(formal_out)
 	@cd $(formal_root) && $(call formal_sby_copy,model/formal/one_close.sby,$(formal_pixel),$(formal_out)/one_close.sby)
@@ -65,15 +65,15 @@ model-formal: rtl-1.2
 	fi; \
 	test $$failed -eq 0
 
-# The 1.2 top lets a held cam_first go 5 cycles after pix_close without any lane's credit, and the
-# proof of lane 1 must end in a counterexample. Either change alone still proves on 1.2.
-formal_bad := $(formal_build)/formal/1.2/bad
+# The 1.3 top lets a held cam_first go 5 cycles after pix_close without any lane's credit, and the
+# proof of lane 1 must end in a counterexample. Either change alone still proves on 1.3.
+formal_bad := $(formal_build)/formal/1.3/bad
 formal_bad_cases := $(formal_cases)/close_wait_5.sed $(formal_cases)/release_without_credit.sed
 
-model-formal-bad: rtl-1.2
+model-formal-bad:
 	@rm -rf $(formal_bad)
 	@mkdir -p $(formal_bad)
-	@cd $(formal_root) && $(call formal_mutant,$(formal_bad_cases),$(r12_pixel),$(formal_bad)/dsr_pixel_distribution.sv)
+	@cd $(formal_root) && $(call formal_mutant,$(formal_bad_cases),$(formal_pixel_1.3),$(formal_bad)/dsr_pixel_distribution.sv)
 	@cd $(formal_root) && $(call formal_sby_copy,model/formal/one_close.sby,$(formal_bad)/dsr_pixel_distribution.sv,$(formal_bad)/one_close.sby)
 	@cd $(formal_root) && ! $(SBY) -f --prefix $(formal_bad)/one_close $(formal_bad)/one_close.sby lane1 \
 	  > $(formal_bad)/one_close.log 2>&1
@@ -138,7 +138,7 @@ formal_no_proof = if grep -q '$(2)\] DONE (FAIL, rc=2)' $(1); then \
 # the bound and its six lemmas
 formal_one_close_assertions := one_close_pending|hold_stops_port|close_holds|close_leaves_top|close_reaches_writer|waiting_without_credit|waiting_until_release
 
-model-formal-lane3: rtl-1.2
+model-formal-lane3:
 	@$(formal_release_check)
 	@rm -rf $(formal_lane3_out)/lane3
 	@mkdir -p $(formal_lane3_out)
@@ -158,14 +158,14 @@ model-formal-lane3-1.1-bad:
 	@$(call formal_no_proof,$(formal_lane3_1.1)/lane3.log,lane3,$(formal_one_close_assertions)) \
 	  || { echo "$@: neither a counterexample nor a failed induction step, see $(formal_lane3_1.1)/lane3.log"; exit 1; }
 
-# Mutants of the 1.2 file in the model of the induction, which must end without a proof on the
+# Mutants of the 1.3 file in the model of the induction, which must end without a proof on the
 # assertion named. With a depth as fourth argument the run is a bounded check from reset instead.
-formal_lane3_bad := $(formal_build)/formal_lane3/1.2/bad
+formal_lane3_bad := $(formal_build)/formal_lane3/1.3/bad
 
 define formal_lane3_mutant
 	@rm -rf $(formal_lane3_bad)/$(2) $(formal_lane3_bad)/$(2).log
 	@mkdir -p $(formal_lane3_bad)/$(2)_rtl
-	@cd $(formal_root) && $(call formal_mutant,$(formal_cases)/$(1),$(r12_pixel),$(formal_lane3_bad)/$(2)_rtl/dsr_pixel_distribution.sv)
+	@cd $(formal_root) && $(call formal_mutant,$(formal_cases)/$(1),$(formal_pixel_1.3),$(formal_lane3_bad)/$(2)_rtl/dsr_pixel_distribution.sv)
 	@cd $(formal_root) && $(call formal_sby_copy,model/formal/one_close_induction.sby,$(formal_lane3_bad)/$(2)_rtl/dsr_pixel_distribution.sv,$(formal_lane3_bad)/$(2).sby)
 	$(if $(4),@sed -i 's/^mode prove$$/mode bmc/; s/^depth [0-9]*$$/depth $(4)/' $(formal_lane3_bad)/$(2).sby \
 	  && grep -qx 'mode bmc' $(formal_lane3_bad)/$(2).sby && grep -qx 'depth $(4)' $(formal_lane3_bad)/$(2).sby \
@@ -178,15 +178,15 @@ define formal_lane3_mutant
 endef
 
 # the release rule from before b75b4ac, on lane 0's credit even after a close
-model-formal-lane3-bad: rtl-1.2
+model-formal-lane3-bad:
 	$(call formal_lane3_mutant,release_lane0_credit.sed,lane0_credit,$(formal_one_close_assertions))
 
 # A held cam_first after a close that no stack takes is never let go, and HOLD_WAIT ends after 7
 # or 5 cycles. Each fails within 30 steps of reset.
-model-formal-lane3-release-bad: rtl-1.2
+model-formal-lane3-release-bad:
 	$(call formal_lane3_mutant,hold_dropped_first.sed,hold_dropped_first,release_on_credit,48)
 
-model-formal-lane3-wait-bad: rtl-1.2
+model-formal-lane3-wait-bad:
 	$(call formal_lane3_mutant,wait_ends_early.sed,wait_ends_early,wait_exact,48)
 	$(call formal_lane3_mutant,close_wait_5.sed,close_wait_5,wait_counted|wait_exact,48)
 
@@ -194,11 +194,11 @@ model-formal-lane3-wait-bad: rtl-1.2
 # cutting cam_first is held, with the close monitor bound. Both simulators run even when the first
 # fails, so that each reports the lane that broke.
 formal_bench_rtl_1.1 = $(eco_rtl)
-formal_bench_rtl_1.2 = $(r12_rtl)
+formal_bench_rtl_1.3 = $(r13_rtl)
 formal_lane3_bench = $(formal_lane3_out)/bench
 formal_lane3_runs := $(foreach offset,52 54 56 58 60 62,test=dropped_first,offset=$(offset))
 
-model-formal-lane3-bench: rtl-1.2
+model-formal-lane3-bench:
 	@$(formal_release_check)
 	@rm -rf $(formal_lane3_bench)
 	@mkdir -p $(formal_lane3_bench)

@@ -3,7 +3,7 @@ queue_out := $(queue_root)/build/model/queue_drained
 queue_cases := tests/cases/queue_drained
 queue_sby := model/formal/queue_drained.sby
 
-# the top tasks read the pixel distribution that FORMAL_RTL selects (mk/formal.mk), 1.2's by default
+# the top tasks read the pixel distribution that FORMAL_RTL selects (mk/formal.mk), 1.3's by default
 queue_run_sby = $(queue_out)/queue_drained.sby
 queue_sby_copy = sed 's|^rtl/common/dsr_pixel_distribution\.sv$$|dsr_pixel_distribution.sv $(formal_pixel)|' $(queue_sby) > $(queue_run_sby) \
   && grep -qxF 'dsr_pixel_distribution.sv $(formal_pixel)' $(queue_run_sby) \
@@ -33,7 +33,7 @@ endef
 
 # Every task must pass: the lane's miter by k-induction, the writer's input checks under the
 # pixel distribution by abc pdr, and both cover tasks. A time-out or a failed step is no proof.
-model-formal-queue: rtl-1.2
+model-formal-queue:
 	@$(formal_release_check)
 	@mkdir -p $(queue_out)
 	@cd $(queue_root) && $(queue_sby_copy)
@@ -62,7 +62,7 @@ model-formal-queue: rtl-1.2
 
 # Without segment_on_credit the mutant must show at the bank port, and with queue_drained stuck
 # at 0 in written_rows the watermark must differ. Both must end in a counterexample.
-model-formal-queue-bad: rtl-1.2
+model-formal-queue-bad:
 	@$(formal_release_check)
 	@mkdir -p $(queue_out)
 	@cd $(queue_root) && $(queue_sby_copy)
