@@ -5,7 +5,7 @@ endif
 
 # hand-off views of both levels, from the layouts that sign-off judged
 HANDOFF_DIR ?= build/handoff
-HANDOFF_CONFIGS ?= eco/1.2/signoff
+HANDOFF_CONFIGS ?= release/1.3/signoff
 HANDOFF_THREADS ?= 4
 handoff_work := $(HANDOFF_DIR)/work
 handoff_levels := dsr_lane isabela_dsr
@@ -18,30 +18,24 @@ handoff_block_dir := $(HANDOFF_DIR)/$(handoff_blocks_isabela_dsr)
 
 # the release is known by the folder of its sign-off configurations, and each has its own sky130 reference
 handoff_release_signoff := 1.0
-handoff_release_eco/signoff := 1.1
-handoff_release_eco/1.2/signoff := 1.2
+handoff_release_release/1.3/signoff := 1.3
 HANDOFF_RELEASE ?= $(handoff_release_$(patsubst %/,%,$(HANDOFF_CONFIGS)))
 handoff_sky130_dir_1.0 = $(SKY130_REFERENCE_DIR)
 handoff_sky130_target_1.0 := sky130-reference
-handoff_sky130_dir_1.1 := build/eco/sky130_reference
-handoff_sky130_target_1.1 := sky130-reference-eco
 
-# the sky130 part keeps release 1.1's RTL, so 1.2 delivers 1.1's sky130 reference
-handoff_sky130_dir_1.2 := $(handoff_sky130_dir_1.1)
-handoff_sky130_target_1.2 := $(handoff_sky130_target_1.1)
+# the sky130 part keeps release 1.1's RTL, so 1.3 delivers 1.1's sky130 reference
+handoff_sky130_dir_1.3 := build/eco/sky130_reference
+handoff_sky130_target_1.3 := sky130-reference-eco
 
 # each release's sign-off runs
 handoff_reports_1.0 := build/signoff
-handoff_reports_1.1 := build/signoff/eco
-handoff_reports_1.2 := build/signoff/r12
+handoff_reports_1.3 := build/signoff/r13
 HANDOFF_REPORTS ?= $(handoff_reports_$(HANDOFF_RELEASE))
 
-# each hand-off of a release has its own name, and 1.1 is reissued only from layouts whose every layer equals its record
+# each hand-off of a release has its own name, and 1.3 is issued only from layouts whose every layer equals its record
 handoff_name_1.0 := release 1.0
-handoff_name_1.1 := hand-off 1.1.1 of release 1.1
-handoff_gate_1.1 := full-layers
-handoff_name_1.2 := release 1.2
-handoff_gate_1.2 := full-layers-1.2
+handoff_name_1.3 := release 1.3
+handoff_gate_1.3 := full-layers-1.3
 HANDOFF_NAME ?= $(handoff_name_$(HANDOFF_RELEASE))
 
 # The SPEF comes from OpenROAD's extractor, as in sign-off, because the router's own reads about 3% more wire

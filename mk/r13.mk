@@ -23,12 +23,13 @@ r13_top_rtl := $(foreach file,$(r13_rtl),$(if $(filter $(basename $(notdir $(fil
 
 # Place and route of the 1.3 top with the rules of isabela_dsr.mk, on the 1.1 lane's views. The
 # lane is read by content only.
-r13_pnr_vars = TOP_BUILD=$(R13_PNR) TOP_VIEWS=$(R13_VIEWS) TOP_RTL="$(r13_top_rtl)" LANE_VIEW_DB=$(ECO_LANE_BUILD)/final.odb
+R13_LANE_VIEW_DB ?= $(ECO_LANE_BUILD)/final.odb
+r13_pnr_vars = TOP_BUILD=$(R13_PNR) TOP_VIEWS=$(R13_VIEWS) TOP_RTL="$(r13_top_rtl)" LANE_VIEW_DB=$(R13_LANE_VIEW_DB)
 r13_views = $(R13_VIEWS)/dsr_lane.lef $(foreach corner,slow typ fast,$(R13_VIEWS)/dsr_lane_$(corner).lib)
 
 .PHONY: pnr-1.3 top-1.3 r13-hashes
 pnr-1.3:
-	@test -f $(ECO_LANE_BUILD)/final.odb || { echo "pnr-1.3: no 1.1 lane $(ECO_LANE_BUILD)/final.odb, run make eco-lane" >&2; exit 1; }
+	@test -f $(R13_LANE_VIEW_DB) || { echo "pnr-1.3: no 1.1 lane $(R13_LANE_VIEW_DB), run make eco-lane" >&2; exit 1; }
 	@$(MAKE) --no-print-directory route-top $(r13_pnr_vars)
 
 r13-hashes:
@@ -111,3 +112,45 @@ signoff-1.3-lane: gds-lane eco-lane
 
 signoff-1.3-top: signoff-1.3-lane top-1.3
 	$(call signoff_whole,release/1.3/signoff/isabela_dsr.toml,$(R13_SIGNOFF)/isabela_dsr)
+
+# Own checks of 1.3: release 1.0's set on the 1.3 layouts, the REVISION ties at METAL 2, every layer
+# against 1.3's record, the register port's nets, the sky130 part's bench, the field-bit builds, and
+# the two fixes with the one-close bound on the 1.3 RTL and their bad inputs.
+R13_LAYERS_RECORD ?= runs/full_layers_1.3.csv
+r13_port_logs = $(R13_PNR)/logs/eco_func.log $(R13_PNR)/logs/eco_shift.log \
+  $(R13_BUILD)/logs/spares_route.log $(R13_BUILD)/logs/spares_repair_func.log $(R13_BUILD)/logs/spares_repair_shift.log
+
+r13_check_vars = CHECKS_BUILD=$(R13_CHECKS) ECO_CHECKS_BUILD=$(R13_CHECKS) CHECK_SIGNOFF=$(R13_SIGNOFF) CHECK_RTL="$(r13_rtl)" \
+  REVISION_METAL=2 REVISION_READER=synthesized REVISION_TIES_DEF=$(R13_BUILD)/final.def \
+  LAYERS_LANE_GDS=$(ECO_LANE_BUILD)/filled.gds LAYERS_TOP_GDS=$(R13_BUILD)/filled.gds FULL_LAYERS_RECORD=$(R13_LAYERS_RECORD) \
+  CHECK_TOP_SYNTH=$(R13_PNR)/synth.v CHECK_TOP_ROUTED=$(R13_BUILD)/final.v \
+  CHECK_LANE_SYNTH=$(LANE_BUILD)/synth.v CHECK_LANE_ROUTED=$(ECO_LANE_BUILD)/final.v \
+  CHECK_TOP_CHAINS=$(R13_PNR)/scan_chains.txt CHECK_LANE_CHAINS=$(LANE_BUILD)/scan_chains.txt \
+  CHECK_TOP_DEF=$(R13_BUILD)/final.def CHECK_TOP_PLACED=$(R13_PNR)/placed.def CHECK_LANE_DEF=$(ECO_LANE_BUILD)/final.def \
+  CHECK_TOP_SPEF=$(R13_BUILD)/final.spef CHECK_LANE_SPEF=$(ECO_LANE_BUILD)/final.spef \
+  CHECK_LANE_FILLED_GDS=$(ECO_LANE_BUILD)/filled.gds CHECK_TOP_FILLED_GDS=$(R13_BUILD)/filled.gds CHECK_TOP_VIEWS=$(R13_VIEWS) \
+  SKY130_REFERENCE_DIR=build/eco/sky130_reference SKY130_REFERENCE_RTL="$(eco_sky130_rtl)" \
+  PORT_NETS_BUILD=$(R13_BUILD) PORT_NETS_VIEWS=$(R13_VIEWS) PORT_NETS_RUN=$(R13_PNR) PORT_NETS_OUT=$(R13_CHECKS)/port_nets \
+  PORT_NETS_ECO_LOGS="$(r13_port_logs)"
+
+r13_layout_checks := revision-ties revision-ties-bad full-layers full-layers-bad port-nets port-nets-bad
+r13_release_checks = $(own_checks) $(r13_layout_checks) bench-eco-sky130 bench-eco-kit-bad \
+  bench-revision-builds bench-revision-builds-bad $(r13_rtl_checks)
+
+.PHONY: own-checks-1.3 full-layers-record-1.3 full-layers-1.3
+own-checks-1.3: top-1.3
+	@$(MAKE) --no-print-directory own-checks $(r13_check_vars) own_checks="$(r13_release_checks)"
+
+# every layer of both filled GDS, the lane's of 1.1 and the top's of 1.3
+full-layers-record-1.3: top-1.3
+	@$(MAKE) --no-print-directory full-layers-record $(r13_check_vars)
+
+full-layers-1.3:
+	@$(MAKE) --no-print-directory full-layers $(r13_check_vars)
+
+# the fixes on the 1.3 RTL and their bad inputs, and the one-close bound with the queue proof
+r13_formal_checks := model-formal model-formal-bad model-formal-lane3-bad model-formal-lane3-1.1-bad \
+  model-formal-idle-1.1-bad model-formal-lane3-release-bad model-formal-lane3-wait-bad \
+  model-formal-lane3-bench model-formal-lane3-bench-1.1-bad model-formal-bench-bad \
+  model-formal-queue model-formal-queue-bad
+r13_rtl_checks = $(r13_formal_checks) $(r13_bench_checks)

@@ -15,7 +15,7 @@ define signoff_whole
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-lane signoff-top
+.PHONY: signoff signoff-1.0 signoff-lane signoff-top
 
 signoff-lane: gds-lane views-lane
 	$(call signoff_whole,signoff/dsr_lane.toml,build/signoff/dsr_lane)
@@ -28,10 +28,7 @@ signoff-top: signoff-lane gds-top
 signoff-1.0: signoff-top
 	$(MAKE) own-checks
 
-# release 1.1 as released, on the 1.0 layouts as the ECO's base
-signoff-1.1: signoff-eco-top
-	$(MAKE) own-checks-eco
-
-# release 1.2: the 1.0 base, the 1.1 ECO and the metal-only change, and only 1.2 is signed off
-signoff: signoff-1.2-top
-	$(MAKE) own-checks-1.2
+# release 1.3: the 1.1 lane from the 1.0 lane and its ECO, the 1.3 top laid out from its RTL, and
+# only 1.3 is signed off
+signoff: signoff-1.3-top
+	$(MAKE) own-checks-1.3
