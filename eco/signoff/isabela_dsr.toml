@@ -61,7 +61,7 @@ reason = "read data are held in clk while the acknowledge level is high and are 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "u_core_reset_sync.synced"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain; the core's reset state enters reg_clk through one of its own"
+reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain; the core's reset state enters reg_clk through a reset synchronizer of its own there, which synchronizes only the release: its assertion reaches reg_clk flops at no fixed edge, an erratum of this release (doc/interface.rst)"
 
 [[crossing]]
 scheme = "other"
