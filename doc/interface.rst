@@ -196,8 +196,10 @@ holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``.
 has completed, and the host may raise ``reg_req`` again once it sees
 ``reg_ack`` low. Read data are valid while ``reg_ack`` is high. With both
 clocks running and neither domain in reset, ``reg_ack`` rises between 4 and 7
-``reg_clk`` edges after the edge that first samples ``reg_req`` high. The
-access itself takes place in one ``clk`` cycle inside that window.
+``reg_clk`` edges after the edge that first samples ``reg_req`` high, and
+falls at most two ``reg_clk`` edges after the edge that first samples
+``reg_req`` low. The access itself takes place in one ``clk`` cycle before
+``reg_ack`` rises.
 
 Registers
 ---------
@@ -222,8 +224,8 @@ Writes to read-only fields are ignored.
      - ``CONTROL``
      - W, R
      - 0
-     - bit 0 ``START``: write 1 to request a stack; reads 1 while the request
-       is pending
+     - bit 0 ``START``: write 1 to request a stack, writing 0 has no effect;
+       reads 1 while the request is pending
    * - 0x02
      - ``STATUS``
      - R, W1C
@@ -251,12 +253,13 @@ Writes to read-only fields are ignored.
      - ``SHORT_PLANE_COUNT``
      - R, write clears
      - 0
-     - planes ended by an early ``cam_first``
+     - planes of a stack ended by an early ``cam_first``
    * - 0x0A
      - ``DROPPED_BEAT_COUNT``
      - R, write clears
      - 0
-     - beats dropped after row 63 of a plane
+     - beats dropped after row 63 of a stack's plane, up to the next
+       ``cam_first``
    * - 0x0B
      - ``VOXEL_WORD_COUNT``
      - R, write clears
@@ -322,7 +325,16 @@ any IHP mask set. Release 1.2 reads 0x0000_0101 and replaces 1.1 for IHP.
 ``SHORT_PLANE_COUNT`` and ``DROPPED_BEAT_COUNT`` count. ``RANGE_ERROR`` is set
 by any lane's ``stat_error``.
 ``STACK_ACTIVE`` is high from the first plane of a stack until the stack's last
-word has been sent. ``LANES_BUSY`` is the OR of the lanes' ``stat_busy``.
+word has been sent. A stack of one plane sends no word, and the time at which
+``STACK_ACTIVE`` then falls is not specified. ``LANES_BUSY`` is the OR of the
+lanes' ``stat_busy``.
+
+A counter or status bit follows the event that it records by at most three
+``clk`` cycles. Counted from the edge at which the camera beat or voxel word
+transfers, the top releases a held beat, or a lane's ``stat_error`` or
+``stat_busy`` changes, a read whose access cycle begins three or more cycles
+later returns the new value. ``STACK_ACTIVE`` needs the three cycles after the
+first beat of a stack, and every other field needs two or fewer.
 
 Requests that meet
 ------------------
@@ -446,12 +458,13 @@ start is pending when the port takes it. A write of ``START`` takes effect
 while the top holds that beat, in the close wait of 8 cycles and up to about
 3 cycles after it. The next ``cam_first`` then begins the new stack, and the
 camera cuts that plane short too while lane 3 still writes the last row of
-the first cut plane.
+the whole plane before the first cut plane. This happens when the first cut
+plane is cut within its first few beats.
 
 On these parts software must not write ``START`` while the camera may send
-planes outside a stack. Either ``START`` is written while the previous stack
-still runs, so that the first ``cam_first`` after its last plane begins the
-new stack (Requests that meet), or the camera is stopped and ``STATUS.LANES_BUSY``
+planes outside a stack. Either ``START`` takes effect before the ``cam_first``
+that follows the previous stack's last plane, so that this ``cam_first`` begins
+the new stack (Requests that meet), or the camera is stopped and ``STATUS.LANES_BUSY``
 has cleared before the write, and the camera is started again only after
 ``reg_ack`` of the write has risen, when the start is pending. A camera that never cuts a plane
 short does not meet the fault.

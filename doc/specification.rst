@@ -95,11 +95,12 @@ idle between beats at any point.
 
 ``cam_ready`` falls only at the first beat of a lane segment (beat 16l of a
 row) and only when that lane has no credit for the segment, during a held
-early ``cam_first`` (see Framing), and while ``rst_n`` or its synchronizer
-holds the core in reset. Between two planes the next beat may be the
-first of a plane, which is the first beat of lane 0's segment, so there
-``cam_ready`` follows lane 0's credit. With the standard grid below and no backpressure on
-the voxel stream it never falls.
+early ``cam_first`` (see Framing), while ``rst_n`` or its synchronizer holds
+the core in reset, and after a core reset until lane 0's first credit reaches
+the top, three cycles after the synchronizer releases the core. Between two
+planes the next beat may be the first of a plane, which is the first beat of
+lane 0's segment, so there ``cam_ready`` follows lane 0's credit. With the
+standard grid below and no backpressure on the voxel stream it never falls.
 
 Stacks
 ~~~~~~
@@ -110,7 +111,8 @@ taking planes. It then takes ``STACK_PLANES`` planes, counted from that beat
 (a value of 0 counts as 1). Planes q-1 and q of the stack form slab q, for q
 from 1 to ``STACK_PLANES``-1, so a stack of N planes gives N-1 slabs of
 voxels. Beats that arrive while no stack is taking planes are accepted and
-dropped, so the camera is never held by an idle block.
+dropped, except that a beat that may begin a plane waits for lane 0's credit
+(Camera stream).
 
 A start command written while a stack runs stays pending. The next stack then
 begins with the first ``cam_first`` after the running stack's last plane, so
@@ -225,9 +227,9 @@ Standard output grid
 ~~~~~~~~~~~~~~~~~~~~
 
 The standard grid is the register reset state. It gives 37 x 64 voxels per
-lane per slab, 9,472 words of four voxels per plane time. At 4% line
-overhead (4,260 cycles per plane, see below) that is 2.22 voxels per clock,
-above the 2.2 that the specification asks of the standard grid.
+lane per slab, 2,368 words of four voxels (9,472 voxels) per plane time. At
+4% line overhead (4,260 cycles per plane, see below) that is 2.22 voxels per
+clock, above the 2.2 that the specification asks of the standard grid.
 
 .. list-table::
    :header-rows: 1
@@ -352,13 +354,16 @@ segment is at least 48 beats away and a credit is withdrawn only by a close.
 Framing
 ~~~~~~~
 
-Framing is checked in the top, which counts beat and row of the plane.
+Framing is checked on planes of a stack, in the top, which counts beat and
+row of the plane.
 
 * A ``cam_first`` that arrives before the plane has 64 complete rows (an early
   ``cam_first``, also inside a segment) ends that plane short. The top holds
   the beat, lowers ``cam_ready``, sends ``pix_close`` to all lanes and counts
-  the short plane. The lanes close the plane as if all 64 rows had been
-  written and drop a partly received segment. A lane that has not yet had a
+  the short plane. ``cam_ready`` is low from the cycle after the early
+  ``cam_first`` transfers until the held beat is forwarded or dropped. The
+  lanes close the plane as if all 64 rows had been written and drop a partly
+  received segment. A lane that has not yet had a
   beat of the plane gets ``pix_first`` with ``pix_close`` and counts the plane
   as begun and ended, so every lane counts the same planes. A lane counts a
   closed plane as ended only once the complete rows still in its write queue

@@ -740,27 +740,34 @@ Open points of the specification
 Where the specification leaves a choice, the testbench takes the one a user
 would expect and checks only what is stated.
 
-* The events that set ``FRAME_ERROR`` are not given. The testbench expects a
-  short plane or a dropped beat after row 63 to set it, and reports a
-  difference as a note, not as a failure.
-* Beats dropped after a core reset, before the next ``cam_first``, are not
-  counted in ``DROPPED_BEAT_COUNT``, which counts beats after row 63.
-* Framing counts of planes outside a stack, and beats after row 63 of a
-  stack's last plane, are not exercised.
 * A geometry write between a stack's first ``cam_first`` and its first slab
   start is not exercised, because that window is both inside the stack and
   before the copy into the active set.
-* Writing ``CONTROL`` with 0 while a start is pending is not exercised.
 * With ``test_mode`` 1 and ``scan_en`` 0 the register port is expected to
   work on ``clk`` alone, with both resets bypassing their synchronizers. The
-  4 to 7 edge window is not applied there.
-* ``cam_ready`` may stay low for 10 cycles after the core leaves reset,
-  since its flop leaves reset low and the lanes' credits need a few cycles.
+  4 to 7 edge window and the bound on ``reg_ack`` falling are not applied
+  there.
 * The slab buffer is treated as unknown after a core reset, because lane
   plane numbers restart at 0.
 * The scan capture paths between the register domains (review finding R-2)
   are a timing matter. They are left to sign-off in mode ``shift`` and are
   not simulated.
+
+Stated and not checked
+----------------------
+
+These rules of the specification are not checked by any run:
+
+* A ``FRAME_ERROR`` that differs from the reference is reported as a note,
+  not as a failure.
+* Framing counts of planes outside a stack, and beats after row 63 of a
+  stack's last plane, are not exercised.
+* Writing ``CONTROL`` with 0 while a start is pending is not exercised.
+* The bound on ``reg_ack`` falling, the window in which ``cam_ready`` is low
+  behind an early ``cam_first``, the three cycles by which ``cam_ready``
+  follows the release of a core reset and the three cycles by which a counter
+  or status bit follows its event are not measured. The testbench allows 10
+  cycles after a core reset.
 
 Mutants and coverage
 --------------------
