@@ -241,9 +241,9 @@ Writes to read-only fields are ignored.
    * - 0x04
      - ``REVISION``
      - RO
-     - 0x0000_0101 (IHP), 0 (sky130)
-     - bits 3:0 ``KIT`` (0 sky130, 1 IHP SG13G2), bits 11:8 ``METAL`` (1 in
-       release 1.2, 0 in release 1.1)
+     - 0x0000_0201 (IHP), 0 (sky130)
+     - bits 3:0 ``KIT`` (0 sky130, 1 IHP SG13G2), bits 11:8 ``METAL`` (2 in
+       release 1.3, 1 in release 1.2, 0 in release 1.1)
    * - 0x08
      - ``PLANE_COUNT``
      - R, write clears
@@ -318,9 +318,11 @@ Writes to read-only fields are ignored.
 
 Unused bits of a register read as 0. The counters are 32 bits and wrap.
 ``REVISION`` is a constant of the layout and needs no reset. ``METAL`` is
-raised by each metal-only change of a later release. A layout of release 1.0
+raised by each later change of a release's masks. A layout of release 1.0
 reads 0 at 0x04, the value of the sky130 part, so release 1.1 replaces 1.0 for
-any IHP mask set. Release 1.2 reads 0x0000_0101 and replaces 1.1 for IHP.
+any IHP mask set. Release 1.2 (a change of the metal masks) reads 0x0000_0101,
+and release 1.3 (a new layout of the top) reads 0x0000_0201 and replaces 1.2
+for IHP.
 ``FRAME_ERROR`` is set by a short plane and by a dropped beat, the events that
 ``SHORT_PLANE_COUNT`` and ``DROPPED_BEAT_COUNT`` count. ``RANGE_ERROR`` is set
 by any lane's ``stat_error``.
@@ -357,7 +359,17 @@ Requests that meet
      - the start is pending and the new stack begins at the first
        ``cam_first`` after the running stack's last plane
    * - geometry or ``STACK_PLANES`` write while a stack runs
-     - the running stack is unchanged; the next stack uses the new value
+     - the running stack is unchanged; the next stack uses the new value. A
+       stack runs from the cycle in which the port takes its first
+       ``cam_first`` (``specification.rst``, Stacks).
+   * - geometry or ``STACK_PLANES`` write and the ``cam_first`` that begins a
+       stack
+     - The write takes effect in one ``clk`` cycle of its window, from e1 of
+       the access to the ``reg_clk`` edge at which ``reg_ack`` rises. A
+       ``cam_first`` taken after the window begins a stack that uses the new
+       value. One taken before the window begins a stack that keeps the old
+       value, and the next stack uses the new one. One taken inside the window
+       may do either.
    * - read of a counter or status bit in the cycle of its update
      - returns the value before the update
    * - bank write and gather read of one word in one cycle
@@ -403,10 +415,14 @@ at e1, the next edge, unless the core is in reset. The phases of an access are:
      - phase
      - outcome
    * - ``rst_n`` alone
-     - before the request, A or B
+     - before the request, A, or B up to two ``reg_clk`` periods before
+       ``reg_ack`` would rise
      - the request is held and performed after the core leaves reset, on the
        reset values; ``reg_ack`` rises only then. A write that the core side
        had already performed before the reset is performed again.
+   * - ``rst_n`` alone
+     - the last two ``reg_clk`` periods of B
+     - the outcome of B above or that of C
    * - ``rst_n`` alone
      - C, D
      - the access was performed before the reset and the handshake ends
@@ -426,6 +442,14 @@ at e1, the next edge, unless the core is in reset. The phases of an access are:
      - the access is not performed after the resets, and may or may not have
        been performed before them
 
+The register port sees the core's reset state only through a two-flop
+synchronizer in ``reg_clk``, so it learns of a core reset at the second
+``reg_clk`` edge after ``rst_n`` falls. Until then it may still raise
+``reg_ack`` for an access that the core performed before the reset, which
+gives the last two periods of B the outcome of C. Every ``reg_clk`` flop reads
+the core's reset state and acknowledge from flops, so one reset edge is taken
+alike by all of them.
+
 After ``reg_rst_n`` ends, ``reg_ack`` stays low and the first request is taken
 once the core side has finished the cut access, at most 8 ``reg_clk`` cycles
 later. A request may be raised in the first cycle after either reset ends and
@@ -434,23 +458,51 @@ is then performed normally.
 Errata
 ------
 
-The parts below can give one lane a second close while it holds one, which
-breaks the one-close bound of the lane protocol (``model_check.rst``, M-5).
-Lane 3 then counts one plane fewer than the top, and every later voxel of that
-lane is written to the wrong plane until the next reset. Release 1.2 and later
-IHP layouts do not have the fault.
+Three faults of released parts are fixed in later IHP releases. The table
+gives the parts that have each fault, known by ``REVISION``, and the sections
+below say what software must do on them.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - ``REVISION``
+     - lane 3 gets a second close
+     - geometry written as a stack begins
+     - core reset during an access
    * - sky130
      - 0 (``KIT`` 0)
+     - yes
+     - yes
+     - yes
    * - IHP SG13G2, release 1.0
      - 0
+     - yes
+     - yes
+     - yes
    * - IHP SG13G2, release 1.1
-     - 0x0000_0001 (``KIT`` 1, ``METAL`` 0)
+     - 0x0000_0001
+     - yes
+     - yes
+     - yes
+   * - IHP SG13G2, release 1.2
+     - 0x0000_0101
+     - no
+     - yes
+     - yes
+   * - IHP SG13G2, release 1.3
+     - 0x0000_0201
+     - no
+     - no
+     - no
+
+Lane 3 gets a second close
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane can receive a second close while it holds one, which breaks the
+one-close bound of the lane protocol (``model_check.rst``, M-5). Lane 3 then
+counts one plane fewer than the top, and every later voxel of that lane is
+written to the wrong plane until the next reset.
 
 The fault needs three things in a row. A plane is cut short by an early
 ``cam_first`` that begins no stack, because no stack is taking planes and no
@@ -468,3 +520,44 @@ the new stack (Requests that meet), or the camera is stopped and ``STATUS.LANES_
 has cleared before the write, and the camera is started again only after
 ``reg_ack`` of the write has risen, when the start is pending. A camera that never cuts a plane
 short does not meet the fault.
+
+Geometry written as a stack begins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These parts load the lanes from the live geometry registers when a stack's
+first slab starts, which waits for the previous stack's last slab to leave the
+block. A geometry write that takes effect after the stack has begun (the port
+has taken its first ``cam_first``) and before that load is used by the stack
+that runs. The window lasts until the previous stack's last slab has left, so
+while the frame writer holds ``vox_ready`` low it lasts as long as the stall.
+``STACK_PLANES`` is taken when the stack begins, as on later parts.
+
+On these parts software writes a stack's geometry while
+``STATUS.STACK_ACTIVE`` is low, before it writes ``START``. Where stacks follow
+each other without a gap, it writes the next stack's geometry only after
+``PLANE_COUNT`` has counted the running stack's second plane, by which time
+that stack's lanes are loaded, and before the next stack begins. A stack of one
+plane sends no word, so its geometry does not matter.
+
+Core reset during a register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port of these parts takes the asynchronous assertion of the core
+reset as data in ``reg_clk``. If ``rst_n`` falls alone inside the setup window
+of the ``reg_clk`` edge at e1 of an access, or of the edge at which
+``reg_ack`` rises, the port's flops can take that edge differently. The port
+may then perform the previous access again after the reset, raise ``reg_ack``
+for a write that it never performs, answer the host's next request with the
+acknowledge of a repeated access so that the request itself is never issued,
+or give a read the previous access's data. A repeated ``START`` begins an
+extra stack, and a lost or stale geometry write survives the reset. The
+failure depends on the edge's timing to within the flops' setup window and
+cannot be reproduced at will.
+
+On these parts software asserts ``rst_n`` only while no register access is in
+progress, with ``reg_req`` and ``reg_ack`` low from at least one ``reg_clk``
+period before ``rst_n`` falls until it has risen again. Where that cannot be
+ensured, ``reg_rst_n`` is asserted together with ``rst_n`` for the minimum
+reset length, after which the cut access is not performed (Register access
+against resets) and the host writes again what it had written since its last
+known good state.

@@ -119,12 +119,14 @@ begins with the first ``cam_first`` after the running stack's last plane, so
 stacks can follow each other without a gap. A second start command while one
 is pending has no further effect.
 
-``STACK_PLANES`` is taken when the stack begins. The geometry registers are
-copied into the active set when the stack's first slab is started in the
-lanes, which happens after the previous stack's last slab has left the block
-and after the stack's first plane has begun. A register write during a stack
-therefore takes effect at the next stack. A host that writes the geometry and
-then ``START`` while no stack runs gets the new geometry for that stack.
+``STACK_PLANES`` and the ten geometry registers are copied in the cycle in
+which the camera port takes the ``cam_first`` that begins the stack, and the
+stack runs on that copy. The lanes are loaded from it when the stack's first
+slab starts, after the previous stack's last slab has left the block. A
+register write that takes effect in that cycle or later applies to the next
+stack, so a write during a stack never changes it. A host that writes the
+geometry and then ``START`` while no stack runs gets the new geometry for
+that stack.
 
 Output grid and walker
 ~~~~~~~~~~~~~~~~~~~~~~
