@@ -52,25 +52,25 @@
     "top": "isabela_dsr_tb",
     "files": [
       "tb/dsr_reference.sv",
-      "eco/1.2/tb/dsr_outcomes.sv",
-      "eco/1.2/tb/isabela_dsr_tb.sv"
+      "release/1.3/tb/dsr_outcomes.sv",
+      "release/1.3/tb/isabela_dsr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +revision=00000101",
-      "+test=registers +revision=00000101",
-      "+test=resets +revision=00000101",
-      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +revision=00000101",
-      "+test=framing +revision=00000101",
-      "+test=stalls +revision=00000101",
-      "+test=stalls +seed=3 +revision=00000101",
-      "+test=range +revision=00000101",
-      "+test=geometry +revision=00000101",
-      "+test=stacks +revision=00000101",
-      "+test=credit +revision=00000101",
-      "+test=two_closes +revision=00000101"
+      "+test=workload +revision=00000201",
+      "+test=registers +revision=00000201",
+      "+test=resets +revision=00000201",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +revision=00000201",
+      "+test=framing +revision=00000201",
+      "+test=stalls +revision=00000201",
+      "+test=stalls +seed=3 +revision=00000201",
+      "+test=range +revision=00000201",
+      "+test=geometry_begin +revision=00000201",
+      "+test=stacks +revision=00000201",
+      "+test=credit +revision=00000201",
+      "+test=two_closes +revision=00000201"
     ],
     "timescale": "1ns/1ps"
   },
