@@ -29,7 +29,7 @@ define signoff_judge
 	  || { echo "signoff $(1) $(2): exit $$status, $$bad checks or verdicts short of a pass, see $(3).log" >&2; exit 1; }
 endef
 
-.PHONY: function-top function-lane function-top-1.2 function-lane-1.2 function-top-eco function-lane-eco check-placed-lane check-placed-lane-bad early-lane early-top early-top-database ci
+.PHONY: function-top function-lane function-top-1.3 function-lane-1.3 function-top-eco function-lane-eco check-placed-lane check-placed-lane-bad early-lane early-top early-top-database early-top-1.3 ci
 
 # functional checks on each level
 function-top:
@@ -40,12 +40,12 @@ function-top:
 function-lane:
 	$(call signoff_judge,signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane)
 
-# Release 1.2's sources. 1.0's and 1.1's keep their bench but leave mutants and coverage to 1.2's.
-function-top-1.2: rtl-1.2
-	$(call signoff_judge,eco/1.2/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_1.2)
+# Release 1.3's sources. 1.0's and 1.1's keep their bench but leave mutants and coverage to 1.3's.
+function-top-1.3:
+	$(call signoff_judge,release/1.3/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_1.3)
 
-function-lane-1.2:
-	$(call signoff_judge,eco/1.2/signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane_1.2)
+function-lane-1.3:
+	$(call signoff_judge,release/1.3/signoff/dsr_lane.toml,--only lock$(comma)design$(ci_later_checks),$(CI_BUILD)/signoff/ci_lane_1.3)
 
 function-top-eco:
 	$(call signoff_judge,eco/signoff/isabela_dsr.toml,--only lock$(comma)design$(comma)bench$(ci_later_checks),$(CI_BUILD)/signoff/ci_top_eco)
@@ -101,15 +101,28 @@ early-top:
 	$(MAKE) --no-print-directory early-top-database EARLY_TOP_DATABASE=$$database
 
 early-top-database:
-	$(call signoff_judge,signoff/isabela_dsr.toml,--early $(EARLY_TOP_DATABASE),$(CI_BUILD)/signoff/early_top)
+	$(call signoff_judge,$(EARLY_TOP_CONFIG),--early $(EARLY_TOP_DATABASE),$(CI_BUILD)/signoff/$(EARLY_TOP_OUT))
+
+EARLY_TOP_CONFIG ?= signoff/isabela_dsr.toml
+EARLY_TOP_OUT ?= early_top
+
+# the 1.3 top, on its placement where one exists, else on its synthesized netlist
+early-top-1.3:
+	@if [ -f $(R13_PNR)/placed.def ]; then database=$(R13_PNR)/placed.def; \
+	else $(MAKE) --no-print-directory place-lane || exit 1; \
+	  $(MAKE) --no-print-directory synth-top $(r13_pnr_vars) || exit 1; database=$(R13_PNR)/synth.v; fi; \
+	$(MAKE) --no-print-directory early-top-database EARLY_TOP_DATABASE=$$database EARLY_TOP_CONFIG=release/1.3/signoff/isabela_dsr.toml \
+	  EARLY_TOP_OUT=early_top_1.3
 
 # every step runs, each in its own make, and any failure fails ci
-ci_steps := make-rules make-rules-bad function-top-1.2 function-lane-1.2 model-formal-lane3 bench-1.2-sweep-1.1 function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad \
+ci_steps := make-rules make-rules-bad function-top-1.3 function-lane-1.3 model-formal-lane3 bench-1.3-geometry-1.2 bench-1.3-split \
+  bench-1.3-split-1.2 bench-1.3-sweep-1.1 function-top-eco function-lane-eco bench-eco-sky130 bench-eco-kit-bad \
   function-top function-lane place-lane check-lane check-lane-bad check-placed-lane check-placed-lane-bad equivalence-lane \
-  early-lane early-top
+  early-lane early-top-1.3
 ci_released_steps := function-top function-lane function-top-eco function-lane-eco
-ci_make_vars = CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 BENCH_R12_BUILD=$(CI_BUILD)/tb12 \
-  TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb MAKE_RULES_BUILD=$(CI_BUILD)/make_rules \
+ci_make_vars = CI_BUILD=$(CI_BUILD) LANE_BUILD=$(CI_BUILD)/dsr_lane BENCH_ECO_BUILD=$(CI_BUILD)/tb11 BENCH_R13_BUILD=$(CI_BUILD)/tb13 \
+  TOP_BUILD=$(CI_BUILD)/isabela_dsr LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb \
+  R13_PNR=$(CI_BUILD)/r13/pnr R13_LANE_VIEW_DB=$(CI_BUILD)/dsr_lane/placed.odb MAKE_RULES_BUILD=$(CI_BUILD)/make_rules \
   SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIVALENCE_THREADS=$(CI_THREADS)
 ci_make = $(MAKE) --no-print-directory $(ci_make_vars)
 

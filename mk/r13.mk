@@ -153,4 +153,6 @@ r13_formal_checks := model-formal model-formal-bad model-formal-lane3-bad model-
   model-formal-idle-1.1-bad model-formal-lane3-release-bad model-formal-lane3-wait-bad \
   model-formal-lane3-bench model-formal-lane3-bench-1.1-bad model-formal-bench-bad \
   model-formal-queue model-formal-queue-bad
+r13_bench_checks := bench-1.3 bench-1.3-geometry-1.2 bench-1.3-split bench-1.3-split-1.2 bench-1.3-sweep-1.1 \
+  bench-1.3-sweep-bad bench-1.3-mutants-bad bench-1.3-bound-bad
 r13_rtl_checks = $(r13_formal_checks) $(r13_bench_checks)
