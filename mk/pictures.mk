@@ -11,3 +11,11 @@ doc/images/dsr_lane.png: build/dsr_lane/final.png
 doc/images/isabela_dsr.png: build/isabela_dsr/final.png
 	@mkdir -p $(@D)
 	convert $< -resize $(PICTURE_WIDTH)x -strip -colors 64 $@
+
+# the 1.3 top, laid out anew around the 1.1 lanes
+.PHONY: pictures-1.3
+pictures-1.3: doc/images/isabela_dsr_1.3.png
+
+doc/images/isabela_dsr_1.3.png: build/r13/isabela_dsr/final.png
+	@mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x -strip -colors 64 $@
