@@ -8,7 +8,8 @@ the design. The design is placed once as ``dut`` with its default parameters.
 The testbench uses no DPI and writes no files, and every run ends with the
 line ``BENCH PASS`` or ``BENCH FAIL``. Release 1.1 is verified by
 ``eco/tb/isabela_dsr_tb.sv``, the same testbench with the ``REVISION``
-register added, as described under Release 1.1.
+register added, release 1.2 by ``eco/1.2/tb/`` and release 1.3, the product,
+by ``release/1.3/tb/``, as described under each release.
 
 Testbench
 ---------
@@ -734,15 +735,117 @@ The two misses listed under Open misses for releases 1.0 and 1.1 are closed in
 release 1.2. Run ``dropped_first`` passes at every step as part of a sign-off
 run, and the reference no longer takes a ``START`` at the acknowledge.
 
+Release 1.3
+-----------
+
+Release 1.3 copies the geometry when a stack begins and lets the register
+port see the core reset only through ``reg_clk`` flops (``interface.rst``,
+Requests that meet and Register access against resets). Its testbench is
+``release/1.3/tb/isabela_dsr_tb.sv`` with ``release/1.3/tb/dsr_outcomes.sv``
+and the reference model ``tb/dsr_reference.sv``, listed in
+``release/1.3/design.json``, each run with ``+revision=00000201``. It is the
+1.2 testbench with three changes. The window in which a ``START`` write may
+take effect now covers geometry and ``STACK_PLANES`` writes too: the reference
+keeps a second outcome only where the ``cam_first`` taken inside the window
+began a stack with other settings, and stays strict elsewhere. Run
+``geometry_begin`` takes the place of ``geometry`` in the sign-off list, since
+sign-off builds at most twelve runs, and ends with the checks of the old run.
+The judge of a core reset accepts C's outcome in the last two ``reg_clk``
+periods of B, and ``reg_ack`` may rise in a core reset only in its first two
+``reg_clk`` periods and only with a request outstanding, which every run
+checks.
+
+Run ``geometry_begin`` makes the failing sequence of the 1.2 RTL. Stack A has
+two planes and one slab of several hundred words, and the frame writer holds
+``vox_ready`` low once about half of it has been sent. Plane 2 then begins
+stack B, whose start was written during plane 1. ``PLANE_COUNT`` and
+``STATUS`` are read, the ten geometry registers and ``STACK_PLANES`` are
+written with new values, ``vox_ready`` rises and planes 3 and 4 follow. B must
+be computed with A's geometry and stack C with the new one. Two sweeps follow.
+The load sweep lets A's last word go at 32 offsets from -18 to +13 cycles
+around e1 of a geometry or ``STACK_PLANES`` write, so that the write lands
+while the previous slab drains (offsets -1 to +13), inside B's ten-cycle
+parameter load (-11 to -2) and after it (-18 to -12). The window sweep
+moves B's ``cam_first`` across a write's window until two steps land after
+``reg_ack``. The offsets were read from the design's ``cfg_valid`` and
+``access_valid`` in a probe that is not part of the testbench, which itself
+finds its moments from the ports.
+
+Run ``reset_split`` reproduces a core reset edge inside the setup window of a
+``reg_clk`` edge, which a zero-delay simulation never shows. ``rst_n`` falls
+just before the edge at e1 of an access or at the edge at which ``reg_ack``
+rises, so that every flop takes its value after the reset, and the value
+that each listed element would have taken without the reset is forced into it
+right after the edge, for every subset of the list. The list is a fact of each
+RTL and stands in ``release/1.3/tb/split_1.3.svh`` and ``split_1.2.svh``, the
+only files that reach inside the design: on 1.3 the first stages of the two
+synchronizers, on 1.2 ``request_level`` and the bundle at e1 and ``reg_ack``,
+``request_level`` and the read data at the acknowledge edge. Each subset is
+held to the documented outcome: a write of ``STACK_PLANES`` cut at e1 after
+``GRID_SIZE`` was written reads 7 after the reset with ``GRID_SIZE`` at its
+reset value, ``reg_ack`` rises once for the cut access and not before the
+core leaves reset where B's outcome applies, the next access is performed and
+answered by its own acknowledge, and a cut read returns the value that its
+outcome gives. The run is white-box, so it is an own check in the simulator
+and not a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - RTL
+     - result
+   * - ``bench-1.3``
+     - 1.3
+     - 12 of 12 runs pass in Verilator and in the simulator
+   * - ``bench-1.3-geometry-1.2``
+     - 1.2
+     - ``geometry_begin`` fails in both simulators, stack B's first word
+       computed with the new geometry (``slab 2 word 0 lane 0``: 0xb794
+       where 0xcda9 is expected), and the load sweep fails alone
+   * - ``bench-1.3-split``
+     - 1.3
+     - all 12 subsets pass
+   * - ``bench-1.3-split-1.2``
+     - 1.2
+     - exactly the six subsets of ``tests/cases/bench_r13/split_1.2.txt``
+       fail: at e1 ``request_level`` alone (``STACK_PLANES`` 0x40 and
+       ``GRID_SIZE`` 0x1234 after the reset), and at the acknowledge edge
+       every subset in which ``reg_ack`` keeps its value without the reset
+       (the access repeated, the next request answered by its acknowledge,
+       or the previous access's data read)
+   * - ``bench-1.3-sweep-1.1``
+     - 1.1
+     - the ``dropped_first`` sweep fails on lane 3's ``one_close_pending``
+   * - ``bench-1.3-mutants-bad``
+     - 1.3 with a fault
+     - 1.1's release rule and lane 3's credit left out are caught by
+       ``two_closes``, and an acknowledge synchronizer cleared by the core
+       reset by ``resets`` (``reg_ack`` rose 94.5 ns into the reset)
+   * - ``bench-1.3-bound-bad``, ``bench-1.3-sweep-bad``
+     - 1.3 with a fault
+     - the bound on a held ``cam_first`` and a short sweep fail as in 1.2
+
+The 1.2 RTL passes both ``resets`` runs of this testbench, since it always
+gives B's outcome. On the 1.3 RTL an access cut at the acknowledge edge
+always gives C's outcome, because ``reg_ack`` rises at that edge whatever the
+reset does, and at e1 the first stage of the acknowledge synchronizer holds 0
+with or without the reset, so half of the 1.3 subsets repeat the others.
+Nothing checks that the load sweep still lands inside the parameter load if
+the design's latency changes.
+
+Sign-off's draw on the 1.3 top catches 27 of 30 mutants over all modules and
+18 of 20 in control logic, with the same five survivors as releases 1.0 and
+1.1 (below), and covers 711 of 716 lines (99.3%) and 275 of 277 branches
+(99.3%). The lane's draw under 1.3 catches 29 of 30 and 20 of 20. These are
+from the sign-off runs of ``make signoff-1.3-top`` at commit ``5aac8b6``.
+
 Open points of the specification
 --------------------------------
 
 Where the specification leaves a choice, the testbench takes the one a user
 would expect and checks only what is stated.
 
-* A geometry write between a stack's first ``cam_first`` and its first slab
-  start is not exercised, because that window is both inside the stack and
-  before the copy into the active set.
 * With ``test_mode`` 1 and ``scan_en`` 0 the register port is expected to
   work on ``clk`` alone, with both resets bypassing their synchronizers. The
   4 to 7 edge window and the bound on ``reg_ack`` falling are not applied
@@ -992,8 +1095,14 @@ window (Release 1.2 above, ``model_check.rst``, M-5).
 The 1.1 testbench's reference model takes a register write at the
 acknowledge, 12 cycles after the top does, so its runs ``dropped_first`` at
 offsets 44 to 50 fail in the comparison whatever the release rule is. The
-1.2 testbench gives a ``START`` write its window; other register writes are
-still taken at the acknowledge.
+1.2 testbench gives a ``START`` write its window, and the 1.3 testbench
+geometry and ``STACK_PLANES`` writes as well; other register writes are still
+taken at the acknowledge.
+
+Runs ``geometry_begin`` and ``reset_split`` fail on the RTL of releases 1.0 to
+1.2, whose geometry set-up and register port are those of the sky130 part
+(``bench-1.3-geometry-1.2``, ``bench-1.3-split-1.2``). They pass on release
+1.3.
 
 In release 1.1, an RTL fault that changes only ``METAL``, or holds a bit of
 ``METAL`` or bit 3, 2 or 1 of ``KIT`` at 0, reads the same on the IHP part,
