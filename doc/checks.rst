@@ -35,66 +35,69 @@ A layout check passes when its script exits with 0 and prints its closing
 line with no item failed. A missing netlist, chain list, layout, view or tool,
 a script error and a time-out fail the target that needs it.
 
-Release 1.2 runs 1.1's checks on its top and adds its own.
-``new-paths-1.2-bad`` shows that the report of the change's new paths and nets
-fails on a slew bound set too low and on a net that is missing.
-``route-1.2-bad`` sees each guard of the route stage stop it, and
-``masks-1.2-bad`` sees the mask list fail on a layer outside the metal
-masks. ``full-layers`` compares both filled GDS with ``runs/full_layers_1.2.csv``,
-and ``revision-ties`` expects ``METAL`` 1. The fix itself is checked by the
-one-close proof on the 1.2 RTL (``make model-formal``) with its bad inputs, the
-1.1 RTL among them, the ``queue_drained`` proof, and the 1.2 testbench's
-sweep on the 1.1 RTL, its two hand-made faults of the new rule, and the bad
-inputs of the release bound and of the sweep (``doc/verification.rst`` and
-``doc/model_check.rst``). ``make signoff`` signs off release 1.2 and runs them
-all with ``make own-checks-1.2`` (45 targets), with output in
-``build/own_checks_r12/``. That target reads the top from ``build/r12/isabela_dsr/``, its sign-off runs
-from ``build/signoff/r12/``, 1.1's lane and 1.1's sky130 reference.
+Release 1.3 runs release 1.0's checks on its layouts with the checks and bad
+inputs of 1.1 that still apply and adds its own. ``revision-ties`` expects
+``METAL`` 2 and reads a synthesized read path, ``full-layers`` compares both
+filled GDS with ``runs/full_layers_1.3.csv``, and ``port-nets`` reads the
+1.3 top's route logs. The fixes are checked by the testbench targets of
+``mk/bench_r13.mk``: the sign-off runs in both simulators, run
+``geometry_begin`` and the reset split failing on the 1.2 RTL, the split
+passing on 1.3, the sweep failing on the 1.1 RTL and three hand-made faults
+(``doc/verification.rst``). The one-close proof, its bad inputs and the
+``queue_drained`` proof run on the 1.3 RTL (``doc/model_check.rst``).
+``make signoff`` signs off release 1.3 and runs them all with
+``make own-checks-1.3`` (48 targets), with output in
+``build/own_checks_r13/``. That target reads the top from
+``build/r13/isabela_dsr/`` and its synthesized netlist, scan chains and
+placement from ``build/r13/pnr/``, its sign-off runs from
+``build/signoff/r13/``, 1.1's lane and 1.1's sky130 reference.
+
+The own checks of releases 1.1 and 1.2 and of run T7 (``own-checks-eco``,
+``own-checks-1.2``, ``own-checks-metal``), with the checks that judge only
+their ECO or metal-only layouts (``base-layers`` against 1.1's record,
+``new-paths-1.2-bad``, ``route-1.2-bad``, ``masks-1.2-bad``), ran at commit
+``1e66c5d``. Their make files stand beside their scripts in ``eco/``, where
+make does not read them, and the sections below that describe them give
+their last results.
 
 ``make signoff-1.0`` signs off release 1.0 and then runs ``make own-checks`` on
-its layouts, with output in ``build/own_checks/``. ``make signoff-1.1`` signs off
-release 1.1 and then runs ``make own-checks-eco``. That target synthesizes the
-1.1 RTL as the reference netlist and runs every check of release 1.0 on the 1.1
-layouts, followed by the checks and bad inputs of release 1.1. Its summary
-and the output of every check go to ``build/own_checks_eco/``, and the
-benches' to ``build/tb11/``.
+its layouts, with output in ``build/own_checks/``.
 
 The paths named in the sections on 1.0's checks are those of release 1.0.
-Release 1.1 reads these in their place.
+Release 1.3 reads these in their place.
 
 .. list-table::
    :header-rows: 1
 
    * - input
      - release 1.0
-     - release 1.1
+     - release 1.3
    * - RTL
      - ``design.json``
-     - ``eco/design.json``
-   * - top, synthesized netlist
-     - ``build/isabela_dsr/synth.v``
-     - ``build/eco/isabela_dsr/synth.v``, the 1.1 RTL synthesized as
-       sign-off's reference, since the layout was patched rather than
-       synthesized
-   * - top, routed netlist, DEF, SPEF, filled GDS and lane views
+     - ``release/1.3/design.json``
+   * - top, synthesized netlist, scan chain list and ``placed.def``
      - ``build/isabela_dsr/``
-     - ``build/eco/isabela_dsr/``
-   * - lane, synthesized netlist
-     - ``build/dsr_lane/synth.v``
-     - the same, as the lane's RTL is unchanged
+     - ``build/r13/pnr/``
+   * - top, routed netlist, DEF, SPEF and filled GDS
+     - ``build/isabela_dsr/``
+     - ``build/r13/isabela_dsr/``, with the spare groups
+   * - lane views at the top
+     - ``build/isabela_dsr/views/``
+     - ``build/r13/pnr/views/``, written from the 1.1 lane
+   * - lane, synthesized netlist and scan chain list
+     - ``build/dsr_lane/``
+     - the same, as the lane's RTL is unchanged and the spare flops stay
+       off the chains
    * - lane, routed netlist, DEF, SPEF and filled GDS
      - ``build/dsr_lane/``
      - ``build/eco/dsr_lane/``
-   * - scan chain lists and the top's ``placed.def``
-     - ``build/isabela_dsr/``, ``build/dsr_lane/``
-     - the same, as the spare flops stay off the chains
    * - sky130 reference
      - ``build/sky130_reference/``
      - ``build/eco/sky130_reference/``, from the 1.1 RTL with the sky130
        wrappers
    * - sign-off runs (``CHECK_SIGNOFF``)
      - ``build/signoff/``
-     - ``build/signoff/eco/``
+     - ``build/signoff/r13/``
 
 Workload harness
 ----------------
@@ -801,6 +804,14 @@ takes the bit on its input A2. The bit's pair of tie cells is
      - the field read from the tie cells, 1 for a tie-high and 0 for a
        tie-low, equals ``REVISION_KIT`` (1) or ``REVISION_METAL`` (0)
 
+A top laid out from RTL, as release 1.3's, has no read cells of the patch.
+With ``--reader synthesized`` (``REVISION_READER``) the read cell and tie
+items give way to one: exactly one cell of the bit's pair drives logic, with
+no other tie cell on its net, and the other cell drives nothing. The field is
+read from which cell drives. ``revision-ties-bad`` removes the pair of
+``METAL`` bit 2 from the top, which must fail on both missing cells, and
+holds the top to ``METAL`` plus 1, which must fail on the field's value.
+
 The check passes on exit 0 with the line ``PASS revision ties``. The log gives
 each bit's net, tie cell and value, and the word read and expected. A
 ``COMPONENTS`` or ``NETS`` section that cannot be read statement by statement,
@@ -959,8 +970,8 @@ Make rules
 A check reads the layouts and netlists that it judges through its own
 variables, so that every file of a build is made by one rule in every make.
 ``make make-rules`` runs ``checks/make_rules.py``, which dry-runs
-(``make -n``) the release goals ``signoff``, ``signoff-1.1``, ``signoff-1.0``,
-``metal``, ``handoff`` and ``ci``, and each step of ``ci`` with the variables
+(``make -n``) the release goals ``signoff``, ``signoff-1.0``, ``handoff`` and
+``ci``, and each step of ``ci`` with the variables
 that ``ci`` passes it, eight at a time. In a dry run make still runs a
 recipe line that calls ``$(MAKE)``, so the sub-makes are read too. Each make
 prints a trace line when ``MAKE_RULES_TRACE`` is set, and the check counts
@@ -981,14 +992,14 @@ only by the logs of a real run, which the release runs search for the same
 warnings.
 
 ``make make-rules-bad`` runs the check on four goals that must fail, and runs
-in ``make ci`` after it. The first is the 1.2 layer check's sub-make as it
-was called before (``tests/cases/make_rules/old_sub_make.mk``). It passes
-``ECO_TOP_BUILD=build/r12/isabela_dsr`` and so gives ten rules of
-``build/r12/isabela_dsr/`` a second recipe, ``synth.v`` among them. The
-others are ``sby`` on the same line as a sub-make, a goal that does not exist
+in ``make ci`` after it. The first lays the 1.3 top's build folder over the
+folder of its place and route (``tests/cases/make_rules/two_builds.mk``), which
+gives eleven rules of ``build/r13/isabela_dsr/`` a second recipe,
+``final.odb`` among them. The others are ``sby`` on the same line as a sub-make, a goal that does not exist
 and a goal with no sub-make where two makes are expected.
 
-On the make files of release 1.2 as landed (``5c01534``), the check failed
+On the make files of release 1.2 as landed (``5c01534``), which then held the
+goals ``signoff-1.1`` and ``metal`` too, the check failed
 four goals. ``signoff`` gave ten rules of ``build/r12/isabela_dsr/`` a second
 recipe, and its dry run started ``sby`` for lanes 0 to 2 of the one-close
 proof and ``sta`` twice for the flat-timing bad inputs, because those shared
