@@ -164,6 +164,17 @@ their own in this folder.
      - T5's global route
      - 0, and 0 from the kit's deck with density
      - 141,676
+   * - T9
+     - top
+     - 5aac8b6
+     - release 1.3: the top laid out anew from the 1.3 RTL beside the L6
+       lanes, spare groups on filler sites, whole sign-off, SIGNOFF PASS
+     - +1.537
+     - 0
+     - +0.076 (fast, shift)
+     - 1,116 gcell edges, 3,308 tracks
+     - 0, and 0 from the kit's deck with density
+     - 156,341
 
 L6 and T6 are release 1.1: the routed layouts of L5 and T5 with spare cells
 and, at the top, the ``REVISION`` patch added by a functional ECO, which
@@ -180,6 +191,11 @@ lane of release 1.2 is L6, signed off again under 1.2's configuration.
 T8 and L6 were rebuilt at ``b32d003``, after the flow fixes that followed
 the release, with every sign-off figure and every filled GDS unchanged
 (``rebuild_1.2.rst``).
+
+T9 is release 1.3: a new layout of the top from the 1.3 RTL with the flow of
+T5, the lanes of L6 and the spare groups of release 1.1 added on filler sites
+(``T9.rst``). The lane of release 1.3 is L6, signed off again under 1.3's
+configuration.
 
 L1 and T1 were built with ``FRACTION_BITS`` = 8 and an earlier datapath, L2,
 L3, T2 and T3 with 10. From L2 on, WNS, TNS and hold are sign-off's, on
@@ -279,6 +295,14 @@ not counted in either figure.
      - 11,276
      - 3,306
      - 48,410
+   * - placed instances, runs L6 and T9
+     - 15,890
+     - 8,248
+     - 71,808
+   * - logic cells, runs L6 and T9
+     - 11,276
+     - 3,520
+     - 48,624
 
 Run T8 counts 23 fewer logic cells at the top than T6 with the same placed
 instances. Sign-off counts logic cells in the level's reference netlist, and
@@ -288,6 +312,8 @@ for 1.1), while its layout is T6's with two spare cells put to use.
 Every accepted width stays below the estimate, and 10 comes nearest, so
 ``FRACTION_BITS`` is 10. Counted as the requirements count, the lane is about
 1,100 instances short of its estimate, because its control is smaller than
-planned (1,591 flops against about 3,000), and the top about 5,300 short,
+planned (1,591 flops against about 3,000), and the top about 4,750 short at
+release 1.3 (T9),
 because its registers and FIFO control are what the function needs. The block
-is about 12% below the estimate of 81,000. No logic was added to reach it.
+is about 11% below the estimate of 81,000 at release 1.3. No logic was added
+to reach it.
