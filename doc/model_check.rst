@@ -660,9 +660,10 @@ Model
 ~~~~~
 
 ``model/formal/one_close.sby`` reads the RTL from ``rtl/`` with the pixel
-distribution of release 1.2, ``build/r12/rtl/dsr_pixel_distribution.sv``,
-which ``make rtl-1.2`` writes from the 1.1 file and
-``eco/1.2/rtl/dsr_pixel_distribution.patch``. It runs SBY with
+distribution of release 1.3, ``release/1.3/rtl/common/dsr_pixel_distribution.sv``,
+which is release 1.2's rule with one more output (the cycle in which a stack
+begins), left open by the model. The 1.2 results below were repeated on the
+1.3 file at commit ``71ca0e5`` with the same verdicts. It runs SBY with
 ``multiclock on``, because the lane's flops sit behind clock gates. The clock
 has one edge every two solver steps. ``rst_n`` is low in the first step and
 free after it.
@@ -769,7 +770,7 @@ distribution.
      - not run
      - both covers reached, in steps 89 and 91, 90 s
 
-``make model-formal`` passes on the 1.2 RTL in 100 s. With
+``make model-formal`` passes on the 1.3 RTL in 141 s. With
 ``FORMAL_RTL=1.1`` it fails on lane 3 alone after 119 s. abc pdr also proves
 lane 3 of the 1.2 RTL (task ``lane3`` of ``one_close.sby``) in 1.2 s of pdr,
 but ``make model-formal`` keeps the induction, which also proves the release
@@ -780,12 +781,14 @@ abc pdr proves lanes 1 to 3 with ``CLOSE_WAIT`` cut to any value from 1 to
 5, and lanes 0 to 2 with a held ``cam_first`` let go at the end of the full
 wait without any credit. ``make model-formal-bad`` therefore makes both
 changes (``close_wait_5.sed`` and ``release_without_credit.sed``), and
-``lane1`` fails with a counterexample of 109 steps in 54 s. On the 1.1 RTL
+``lane1`` fails with a counterexample of 119 steps in 91 s. On the 1.1 RTL
 ``close_wait_5.sed`` alone had failed ``lane1`` with a counterexample of 119
 steps (commit ``0548464``), through a ``cam_first`` that no stack takes. The
 wait itself is checked by the release bound (`Release bound`_). On the 1.1
-RTL ``idle1`` fails with a counterexample of 103 steps in 62 s
-(``make model-formal-idle-1.1-bad``).
+RTL ``idle1`` fails with a counterexample of 93 steps in 75 s
+(``make model-formal-idle-1.1-bad``). The step counts and times are those of
+the runs at commit ``71ca0e5`` on a loaded machine; earlier runs of the same
+files gave 109 and 103 steps, since the solver's path is not fixed.
 
 Lane 3
 ~~~~~~
@@ -1015,16 +1018,16 @@ the same effect.
      - make target
      - result
      - time
-   * - 1.2 (``r12_rtl`` of ``mk/r12.mk``)
+   * - 1.3 (``release/1.3/design.json``)
      - ``model-formal-lane3-bench``
      - every run passes in Verilator and in the simulator
-     - 107 s
+     - 165 s
    * - 1.1 (``eco/design.json``)
      - ``model-formal-lane3-bench-1.1-bad``, which runs
        ``model-formal-lane3-bench`` with ``FORMAL_RTL=1.1``
      - every run stops on lane 3's ``one_close_pending`` in Verilator and
        in the simulator
-     - 125 s
+     - 205 s
 
 The times include the Verilator build of the testbench.
 
@@ -1038,14 +1041,14 @@ command is missing. ``make model-counterexamples`` reruns the counterexamples
 above. The constants at the head of each model select the rule variants and
 sizes, and the make file derives the other runs from them.
 
-``make model-formal`` (``mk/formal.mk``) runs the formal check on the 1.2
-RTL under ``build/model/formal/1.2/``, prints each task's result lines and
+``make model-formal`` (``mk/formal.mk``) runs the formal check on the 1.3
+RTL under ``build/model/formal/1.3/``, prints each task's result lines and
 fails unless every task ends in PASS. A time-out or an unknown result is a
 failure. ``FORMAL_LANES`` selects the lanes. Lane 3 runs as ``make
-model-formal-lane3`` under ``build/model/formal_lane3/1.2/``, which passes
+model-formal-lane3`` under ``build/model/formal_lane3/1.3/``, which passes
 only on a proof by k-induction. ``FORMAL_RTL=1.1`` runs both, and ``make
 model-formal-lane3-bench``, on the 1.0 and 1.1 file of the pixel distribution
-under folders named ``1.1``. The sby files name the 1.2 copy, and every run
+under folders named ``1.1``. The sby files name the 1.3 file, and every run
 reads a copy of them with the file that it checks. ``make model`` runs
 ``make model-formal`` and ``make model-formal-bench`` (``verification.rst``)
 before the Murphi models.
