@@ -105,9 +105,10 @@ in metal alone). The run that gives a figure is named in
      - Geometry written while a slab runs gives the lanes a mix of old and
        new parameters.
      - medium
-     - Geometry is copied into the active set only when a stack's first slab
-       starts.
-     - testbench run ``geometry``
+     - Geometry is copied when a stack begins and loaded into the lanes from
+       that copy when its first slab starts (release 1.3; releases 1.0 to 1.2
+       read the registers at the first slab's start, an erratum).
+     - testbench runs ``geometry`` and, from release 1.3, ``geometry_begin``
    * - DR-9
      - Two FIFOs side by side (840 um) do not fit east of the east lanes' pin
        window (706 um) and would cover the lanes' pins.

@@ -548,7 +548,11 @@ copied into the active set when the stack's first ``cam_first`` is taken. The
 lanes' parameters are written from the active set before the stack's first
 slab starts." Test: stacks test "``STACK_PLANES`` of 1 written between a
 stack's first ``cam_first`` and its first slab start, with the previous
-stack's last slab still running".
+stack's last slab still running". Releases 1.0 to 1.2 took ``STACK_PLANES``
+at the ``cam_first`` but read the geometry when the first slab started, which
+``interface.rst`` lists as an erratum. Release 1.3 copies both at the
+``cam_first``, and testbench run ``geometry_begin`` writes the geometry in
+that window.
 
 M-8 C before the first gather
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

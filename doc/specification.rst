@@ -413,9 +413,9 @@ Top
      - camera input register at the west edge, framing, stack planes, one
        register stage towards each lane, ``cam_ready`` from the lanes' credits
    * - geometry set-up
-     - copies the registers into the active set at a stack's first slab,
-       writes each lane's walker parameters, starts each slab in all lanes
-       in the same cycle
+     - copies the geometry registers when a stack begins, writes each
+       lane's walker parameters from that copy at the stack's first slab,
+       starts each slab in all lanes in the same cycle
    * - register file
      - ``reg_clk`` front end, four-phase crossing into ``clk``, control,
        status, revision, geometry and counter registers in ``clk``
@@ -465,7 +465,9 @@ low and no register access completes. After the reset ends, beats are dropped
 until the next ``cam_first``, and a start command is needed for the next
 stack. The register port keeps running: a request made while the core is in
 reset, or cut by a core reset, is held and performed after the core leaves
-reset, and ``reg_ack`` never rises while the core is in reset.
+reset. ``reg_ack`` rises while the core is in reset only in the first two
+``reg_clk`` periods of the reset, and then only for an access that the core
+performed before it (``interface.rst``, Register access against resets).
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,8 +62,10 @@ Checks in every run
    * - ``cam_ready`` and ``vox_valid`` low while ``rst_n`` is low and for two
        ``clk`` edges after it rises
      - Core reset alone
-   * - ``reg_ack`` never rises while the core is in reset, and stays low from
-       a ``reg_rst_n`` until the next request
+   * - ``reg_ack`` rises while the core is in reset only in the first two
+       ``reg_clk`` periods of the reset and with a request outstanding (1.0
+       to 1.2: never), and stays low from a ``reg_rst_n`` until the next
+       request
      - Core reset alone, Register access against resets
    * - ``reg_ack`` rises 4 to 7 ``reg_clk`` edges after the request is first
        sampled, or within 15 edges for the first access after any reset
