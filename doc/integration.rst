@@ -12,10 +12,10 @@ derivation in ``floorplan.rst``.
 Delivered views
 ---------------
 
-``make handoff`` writes hand-off 1.2 of release 1.2, the views of both levels,
-into ``build/handoff/``. They are made from the layouts of release 1.2 that
-sign-off judged, the files named in ``eco/1.2/signoff/dsr_lane.toml`` (the
-lane of release 1.1, unchanged) and ``eco/1.2/signoff/isabela_dsr.toml``. Each file is listed in
+``make handoff`` writes the hand-off of release 1.3, the views of both levels,
+into ``build/handoff/``. They are made from the layouts of release 1.3 that
+sign-off judged, the files named in ``release/1.3/signoff/dsr_lane.toml`` (the
+lane of release 1.1, unchanged) and ``release/1.3/signoff/isabela_dsr.toml``. Each file is listed in
 ``build/handoff/MANIFEST.csv`` with the name of the hand-off, the release, the
 target that made it, the commit, its SHA-256 and its size, and files of an
 earlier hand-off that no stage makes any more are removed.
@@ -66,8 +66,7 @@ sign-off. The timing models are written from each level's ``func.sdc`` and
 ``shift.sdc`` less the ``set_driving_cell`` line, which would otherwise count
 the port driver into every arc, one session for each mode and corner.
 
-Hand-off 1.1.1 differs from the first hand-off of release 1.1 in the timing
-models alone. Each model carries the 0.9 ns data transition bound of the
+Each timing model carries the 0.9 ns data transition bound of the
 constraints as ``max_transition`` on every port that the constraints bound,
 in the library's time unit, so the chip's timing checks the edges that it
 drives into the block's inputs and loads onto its outputs against that
@@ -118,14 +117,14 @@ session.
 from ``tests/cases/handoff_readback/``, among them a lane model with the bound
 taken off ``pix_valid``.
 
-Hand-off 1.2 starts only after the own check ``full-layers-1.2`` has found
-every layer of both levels' filled GDS equal to ``runs/full_layers_1.2.csv``,
-the record of release 1.2, so it is made only from a rebuild that equals the
-release. It carries release 1.1's sky130 reference, since the sky130 part
-keeps 1.1's RTL. ``HANDOFF_CONFIGS=eco/signoff`` reissues hand-off 1.1.1 of
-release 1.1 under the same condition against ``runs/full_layers.csv``, and
-release 1.0's hand-off (``HANDOFF_CONFIGS=signoff``) keeps its name, release
-1.0, and has no such condition.
+The hand-off of release 1.3 starts only after the own check
+``full-layers-1.3`` has found every layer of both levels' filled GDS equal to
+``runs/full_layers_1.3.csv``, the record of release 1.3, so it is made only
+from a rebuild that equals the release. It carries release 1.1's sky130
+reference, since the sky130 part keeps 1.1's RTL. Release 1.0's hand-off
+(``HANDOFF_CONFIGS=signoff``) keeps its name, release 1.0, and has no such
+condition. The hand-offs of releases 1.1 and 1.2 are made at commit
+``1e66c5d``.
 
 Placement and outline
 ---------------------
@@ -163,7 +162,7 @@ block, and reaches the pins from outside the outline.
 
 Inside the top the lanes stand two above and two below a central spine, each
 with its pin edge towards the spine. The positions below are those of the
-routed DEF of run T5.
+routed DEF of run T5, which every later top keeps, run T9 included.
 
 .. list-table::
    :header-rows: 1
@@ -577,18 +576,19 @@ merged.
 Revision register and spare cells
 ---------------------------------
 
-From release 1.1 the word at register address 0x04 is ``REVISION``
-(``interface.rst``). Its ``KIT`` field reads 1 and its ``METAL`` field 0. Each
-of the field's eight bits comes from a pair of tie cells of its own, an
+The word at register address 0x04 is ``REVISION`` (``interface.rst``). On
+release 1.3 its ``KIT`` field reads 1 and its ``METAL`` field 2. Each of the
+field's eight bits comes from a pair of tie cells of its own, an
 ``sg13g2_tiehi`` and an ``sg13g2_tielo`` named
-``u_register_file.u_revision_code.u_<field><bit>_high`` and ``_low``, placed
-in the south channel beside the read-data flops. The bit's net
-``u_register_file.revision_kit[i]`` or ``revision_metal[i]`` is joined to one
-cell of the pair, and the other cell's output is left open. A metal-only
-change raises ``METAL`` by moving the bits' nets to the other cells of their
-pairs, in the same release as the fix itself, so that software can tell the
-layouts apart. The own check ``revision-ties`` reads the field from the routed
-DEF and compares it with the release's value.
+``u_register_file.u_revision_code.u_<field><bit>_high`` and ``_low``. The
+bit's net is joined to one cell of the pair and the other cell's output is
+left open. Synthesis keeps the wrapper, the floorplan keeps its cells out of
+the tie repair, and placement puts the open cell of each pair beside the
+driving one, next to the read logic in the spine. A metal-only change raises
+``METAL`` by moving the bits' nets to the other cells of their pairs, in the
+same change as the fix itself, so that software can tell the layouts apart.
+The own check ``revision-ties`` reads the field from the routed DEF and
+compares it with the release's value.
 
 A layout of release 1.0 reads 0 at 0x04, the value of the sky130 part, so
 release 1.1 replaces 1.0 for any IHP mask set.
@@ -601,7 +601,10 @@ every input, clock and reset pin tied low by four ``sg13g2_tielo`` of the
 group and every output open. The flops are held in reset, so their state is
 known and they stay off the clock trees and scan chains. Instances are named
 ``spare_<unit>_<group>_<cell>``. A fix joins the cells it needs with new metal
-and moves their inputs from the tie cells to its own nets.
+and moves their inputs from the tie cells to its own nets. The lane's groups
+were placed by release 1.1's ECO, and the top's by the 1.3 flow on filler
+sites of the routed top (``flow/isabela_dsr/spares.tcl``), at the centre of
+the same units.
 
 The spare cells and the unused cell of each revision pair are the only cells
 of the layouts without a function. They are there for later metal-only
@@ -609,8 +612,8 @@ changes and for nothing else: every other cell drives logic, a register, a
 macro, the clock tree, a scan chain or a port, or is a tie, tap, fill or
 antenna cell. Their outputs drive no net, so sign-off's structure, crossing
 and equivalence checks report nothing on them, and they need no entry in the
-sign-off configurations. Only ``[frozen]`` lists the spare flops, as new
-registers that the 1.0 layout did not have.
+sign-off configurations. Only the lane's ``[frozen]`` table lists the spare
+flops, as new registers that the 1.0 lane did not have.
 
 .. list-table::
    :header-rows: 1
@@ -642,102 +645,77 @@ registers that the 1.0 layout did not have.
    * - top
      - ``spare_camera_0``
      - the camera input register
-     - x 180 to 196, y 1,198 to 1,210
+     - x 191 to 206, y 1,198 to 1,210
    * - top
      - ``spare_fifo_west_0``
      - the FIFO stack of lanes 0 and 1
-     - x 1,340 to 1,377, y 1,138 to 1,172
+     - x 1,360 to 1,378, y 1,145 to 1,172
    * - top
      - ``spare_fifo_east_0``
      - the FIFO stack of lanes 2 and 3
-     - x 2,791 to 2,805, y 1,108 to 1,221
+     - x 2,791 to 2,812, y 1,108 to 1,221
    * - top
      - ``spare_registers_0``
      - the register file and geometry set-up
-     - x 1,503 to 1,534, y 1,074 to 1,115
+     - x 1,518 to 1,552, y 1,123 to 1,164
    * - top
      - ``spare_output_0``
      - the output register
-     - x 2,855 to 2,890, y 1,153 to 1,176
+     - x 2,915 to 2,944, y 1,160 to 1,172
 
-Coordinates are the cells' lower left corners in each level's own outline.
-The centre of the east FIFO stack lies on a FIFO macro, so its group stands on
-the nearest free sites east of it.
+Coordinates are the cells' lower left corners in each level's own outline,
+from run L6 for the lane and run T9 for the top. The centre of the east FIFO
+stack lies on a FIFO macro, so its group stands on the nearest free sites
+east of it. Every cell of every group is free on release 1.3, since the fix of
+release 1.2 that took two cells of the west FIFO group is in the 1.3 RTL.
+``METAL`` bit 1 is on its tie-high cell and bits 0, 2 and 3 on their tie-low
+cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A metal-only change starts from the routed database of the release it
 changes, built from the checkout, and touches only connections. The path was
-qualified on the 1.1 top by run T7 (``runs/T7.rst``), which raises ``METAL``
-to 1 by moving ``REVISION`` bit 8 from ``u_metal0_low`` to ``u_metal0_high``.
-Its scripts in ``eco/metal/`` are the pattern for a fix:
+qualified on the 1.1 top by run T7 (``runs/T7.rst``) and used for release 1.2
+(run T8, ``runs/T8.rst``). Their scripts, in ``eco/metal/`` and ``eco/1.2/``,
+ran at commit ``1e66c5d`` and are the pattern for a fix on release 1.3:
 
-#. ``eco/metal/flow/edit.tcl`` finds the cells and nets by query, clears
-   ``dont_touch`` on the cells it edits (every revision tie and spare cell
-   carries it), disconnects and connects pins, sets ``dont_touch`` again and
-   destroys the wires of each net whose pins changed. No cell is added,
-   removed, moved or resized, and the fillers stay.
+#. An edit script finds the cells and nets by query, clears ``dont_touch``
+   on the cells it edits (every revision tie and spare cell carries it),
+   disconnects and connects pins, sets ``dont_touch`` again and destroys the
+   wires of each net whose pins changed. No cell is added, removed, moved or
+   resized, and the fillers stay.
 #. ``eco/flow/common/route.tcl`` routes the nets without wires in an
    incremental session. The router moves a neighbour only where a new wire
-   needs its room, and it leaves no marker or antenna violation.
-#. ``eco/metal/flow/finish.tcl`` writes the database, netlist and DEF, and
-   extracts both corners. The GDS is merged with the release's lane and the
-   metal fill is made again.
-#. ``eco/metal/flow/compare.py`` lists the nets whose connections or wires
-   differ from the release and the wire and vias of each layer, and the
-   layer comparison with ``runs/full_layers.csv`` lists the masks that
-   changed. The base layers must equal the release record.
+   needs its room, and it leaves no marker or antenna violation. Release
+   1.2's route script adds no antenna diode, since a diode is a new cell on
+   the base layers, and compares every cell with the release's DEF.
+#. A finish script writes the database, netlist and DEF, and extracts both
+   corners. The GDS is merged with the release's lane and the metal fill is
+   made again.
+#. The nets whose connections or wires differ from the release and the
+   layers that differ from the release's full-layer record are listed. Only
+   Metal1 to Metal4, Via1 to Via3 and their fill may change.
 
 A fix that uses spare cells also moves each used input from its group's tie
-cell to the fix's own net, and raises ``METAL`` in the same change by moving
-the next bits' nets in the same way, so that software can tell the layouts
-apart. The change is signed off with its own configuration, like
-``eco/metal/signoff/isabela_dsr.toml``: the locked limits, the release's RTL
-with the fix and the new ``METAL`` value as reference, and ``[frozen]``
+cell to the fix's own net, and raises ``METAL`` in the same change. The change
+is signed off with its own configuration: the locked limits, the release's
+RTL with the fix and the new ``METAL`` value as reference, and ``[frozen]``
 against the release's DEF keeping ``base_layers``, placement, pins, outline
-and clock tree with no exception. Because a metal-only change can add no
-hold buffer, flat timing on the change's own extraction must hold at every
-corner in both modes, and a hold miss is mended by routing. T7 changed the
-masks of Metal1, Via1, Metal2, Via2 and Metal3 with its fill, and no timing
-figure moved by more than a picosecond.
-
-Release 1.2 is the first fix made this way (run T8, ``runs/T8.rst``). Its
-scripts are in ``eco/1.2/flow/`` and route with ``eco/1.2/flow/route.tcl``,
-which adds no antenna diode, since a diode is a new cell on the base layers.
-It uses two cells of the west FIFO stack's group, the group nearest the
-pixel distribution's release logic, and raises ``METAL`` to 1. Release 1.2
-changes the masks of Metal1 to Metal4 and Via1 to Via3 with the fill of
-Metal2 to Metal4, and ``runs/full_layers_1.2.csv`` is its record of every
-layer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - used by release 1.2
-     - left for later changes
-   * - ``spare_fifo_west_0``
-     - ``nor2_0`` (``first_forward`` NOR ``close_held``), ``inv_0``
-     - ``nand2_0``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_0``,
-       ``aoi21_0``, ``oai21_0``, ``dfrbp_0``, ``dfrbp_1``
-   * - the other four groups of the top, the ten groups of each lane
-     - none
-     - all twelve cells of each group
-   * - ``REVISION`` ties
-     - ``u_metal0_high`` (``METAL`` bit 0)
-     - ``METAL`` bits 1 to 3, each on its tie-low cell
-
-A change that needs the camera group's cells must keep its nets inside that
-group, since the groups stand over 1,100 um apart and a drive-1 spare cell
-cannot drive such a net within the 0.9 ns bound.
+and clock tree with no exception. Because a metal-only change can add no hold
+buffer, flat timing on the change's own extraction must hold at every corner
+in both modes, and a hold miss is mended by routing. A change that needs the
+camera group's cells must keep its nets inside that group, since the groups
+stand over 1,100 um apart and a drive-1 spare cell cannot drive such a net
+within the 0.9 ns bound.
 
 sky130 reference
 ----------------
 
 The reference netlist is the release 1.1 RTL built with the sky130 wrappers.
-The sky130 part in production keeps the lane-3 close fault, so release 1.2
-delivers 1.1's reference and its IHP netlists are matched against it. It is
+The sky130 part in production keeps the faults of the errata
+(``interface.rst``), so release 1.3 delivers 1.1's reference and its IHP
+netlists are matched against it. It is
 synthesized flat at the typical corner (sky130_fd_sc_hd, tt_025C_1v80), with
 the SRAMs ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` as black boxes known by their Liberty
@@ -768,19 +746,11 @@ Not checked
   one extraction of each level scaled for each corner.
 * Capture cycles, the SRAMs and the clock gates' function outside shift are
   not simulated. The scan check only shifts the chains.
-* The one-close bound of the lanes is a known fault of releases 1.0 and 1.1
-  and of the sky130 part in lane 3 (``model_check.rst``, M-5), fixed in
-  release 1.2. After a close the top holds the next plane's first beat until
-  every lane gives credit, but 1.0 and 1.1 let a held ``cam_first`` that no
-  stack takes go without that credit. When such a ``cam_first`` cuts a plane
-  short, a start command reaches the top while it is held (a window of about
-  ten cycles), and the camera then cuts the next plane short as well, that
-  plane's close can reach lane 3 while lane 3 still holds the first one. The
-  closes merge, and lane 3 counts one plane fewer than the top from then on.
-  ``interface.rst`` gives the erratum and the start timing that software
-  must avoid on those parts.
+* The faults of the errata (``interface.rst``) are in the sky130 part and in
+  the earlier IHP releases, which the chip must not mix up with release 1.3
+  (``REVISION`` 0x0000_0201).
 * The sky130 reference is not timed.
-* The block holds about 71,300 placed instances (15,890 a lane and 7,749 at
+* The block holds about 71,800 placed instances (15,890 a lane and 8,248 at
   the top) against the plan's estimate of about 81,000, because the control
   needs fewer flops than planned (``runs/README.rst``).
 
@@ -798,7 +768,7 @@ must be rebuilt after any change to either level's layout, because
      - result
    * - ``make signoff``
      - both levels from the RTL, sign-off of the lane and then the top into
-       ``build/signoff/<level>/report.json``, and the own checks
+       ``build/signoff/r13/<level>/report.json``, and the own checks
    * - ``make sky130-reference``
      - the sky130 reference and its synthesis report in
        ``build/sky130_reference/``
@@ -809,9 +779,6 @@ must be rebuilt after any change to either level's layout, because
      - the hand-off checks on views with faults, each of which must fail
    * - ``make cycle-match``
      - the cycle match against the sky130 reference
-   * - ``make metal``
-     - after ``make signoff``, the metal-only change of run T7 in
-       ``build/metal/``, its sign-off and own checks
 
 ``make handoff`` makes the sky130 reference itself when it is missing or
 older than the RTL. ``HANDOFF_DIR`` sets the output folder
@@ -820,14 +787,12 @@ older than the RTL. ``HANDOFF_DIR`` sets the output folder
 Figures
 -------
 
-The first table is from the sign-off runs of release 1.1, both made in a
-clean clone of commit ``91c788d``. Lane figures come from run L6
-(``build/signoff/eco/dsr_lane/report.json``) and top figures from run T6
-(``build/signoff/eco/isabela_dsr/report.json``). Corners are given as slow,
-typical and fast. Release 1.2 keeps L6's lane, and its sign-off of run T8
-(``build/signoff/r12/isabela_dsr/report.json``) gives every figure of the
-table as T6 does, density to the hundredth of a percent included, so the
-views of hand-off 1.2 carry the same figures.
+The first table is from the sign-off runs of release 1.3 (commit
+``8dfe8ab``, ``runs/release_1.3.rst``). Lane figures come from run L6,
+the lane of release 1.1 signed off under 1.3
+(``build/signoff/r13/dsr_lane/report.json``), and top figures from run T9
+(``build/signoff/r13/isabela_dsr/report.json``). Corners are given as slow,
+typical and fast.
 
 .. list-table::
    :header-rows: 1
@@ -835,7 +800,7 @@ views of hand-off 1.2 carry the same figures.
    * - figure
      - report figure or check
      - lane (L6)
-     - top (T6)
+     - top (T9)
    * - die (um)
      - ``die_width_um``, ``die_height_um``
      - 1,477.92 x 986.58
@@ -843,55 +808,55 @@ views of hand-off 1.2 carry the same figures.
    * - static drop on ``VDD``
      - check ``ir``, ``drop/VDD``
      - 0.043% (0.52 mV)
-     - 0.076% (0.91 mV)
+     - 0.067% (0.81 mV)
    * - static drop on ``VSS``
      - check ``ir``, ``drop/VSS``
      - 0.034% (0.41 mV)
-     - 0.070% (0.84 mV)
+     - 0.074% (0.89 mV)
    * - worst static drop, share 1.5%
      - ``ir_drop_pct``
      - 0.043%
-     - 0.076%
+     - 0.074%
    * - ``clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_clk_func_*``
      - 1.193, 0.731, 0.475
-     - 2.372, 1.472, 0.950
+     - 2.030, 1.248, 0.800
    * - ``clk`` insertion delay in ``shift`` (ns)
      - ``clock_arrival_clk_shift_*``
      - 1.193, 0.731, 0.475
-     - 2.386, 1.479, 0.954
+     - 2.037, 1.252, 0.802
    * - ``reg_clk`` insertion delay in ``func`` (ns)
      - ``clock_arrival_reg_clk_func_*``
      -
-     - 1.018, 0.625, 0.398
+     - 0.979, 0.606, 0.390
    * - skew of the tree (ns)
      - ``clock_skew_ns``
      - 0.124
-     - 0.468
+     - 0.270
    * - worst port skew (ns)
      - ``port_skew_ns``
      - 0.070 (slow)
-     - 0.281 (``shift``, slow)
+     - 0.162 (``shift``, slow)
    * - port skew in ``func`` at the slow corner (ns)
      - check ``clocks``, ``port_skew/func/slow_1p08V_125C``
      - ``clk`` 0.070
-     - ``clk`` 0.091, ``reg_clk`` 0.114
+     - ``clk`` 0.089, ``reg_clk`` 0.090
    * - setup slack, ``func``, slow (ns)
      - ``setup_slack_func_slow_1p08V_125C_ns``
      - +0.967
-     - +1.265
+     - +1.537
    * - worst hold slack (ns)
      - ``hold_slack_ns``
      - +0.092 (fast, both modes)
-     - +0.038 (``shift``, fast)
+     - +0.076 (``shift``, fast)
    * - worst data transition, slow, bound 0.9 ns (ns)
      - check ``electrical``, ``slew/func/slow_1p08V_125C``
      - 0.688
-     - 0.696
+     - 0.692
    * - power on the workload, ``func``, typical (mW)
      - ``power_mw``
      - 15.62
-     - 71.27, with 65.42 in the lanes and FIFOs
+     - 71.19, with 65.42 in the lanes and FIFOs
    * - nets breaking an antenna rule
      - check ``antenna``
      - 0
@@ -899,26 +864,24 @@ views of hand-off 1.2 carry the same figures.
    * - Activ and GatPoly density, limits 35 to 55 and at least 15 (%)
      - check ``drc``, ``density.log``
      - 37.60, 19.01
-     - 35.61, 19.42
+     - 35.64, 19.38
    * - Metal1 to Metal5 density, limits 35 to 60 (%)
      - check ``drc``, ``density.log``
      - 37.95, 36.09, 40.73, 44.34, 45.62
-     - 39.32, 38.06, 40.54, 45.04, 43.23
+     - 39.29, 37.82, 40.39, 44.89, 43.22
    * - TopMetal1 and TopMetal2 density, limits 25 to 70 (%)
      - check ``drc``, ``density.log``
      - 45.10, 39.17
-     - 43.85, 50.92
+     - 43.83, 51.04
 
 Port skew is the largest difference between a port register's clock arrival
 and the mean arrival. In ``shift`` all flops of the top count as port
 registers.
 
-The second table is from other files of the same runs and from hand-off
-1.1.1 of release 1.1, whose views were made by ``make handoff`` at commit
-``4a94022`` (``HANDOFF_DIR=build/handoff_work``), each named in the table.
-The tree held uncommitted changes in files that no hand-off stage reads, so
-the manifest names ``4a94022+dirty``. The scan chains and the lanes' diodes
-are those of L5 and T5, which the ECO kept.
+The second table is from other files of the same runs and from the hand-off
+of release 1.3, whose views ``make handoff`` made at commit ``8dfe8ab`` in the
+release run, with no change in the tree. The lanes' scan chains are those of
+run L5, which the ECO of release 1.1 kept.
 
 .. list-table::
    :header-rows: 1
@@ -928,32 +891,32 @@ are those of L5 and T5, which the ECO kept.
      - lane
      - top
    * - flops in each chain
-     - runs L5 and T5, ``scan_chains.txt`` of each level
+     - runs L5 and T9, ``scan_chains.txt`` of each level
      - 796 and 796 (chains 2l and 2l+1)
-     - 667 and 667 (chains 8 and 9)
+     - 771 and 771 (chains 8 and 9)
    * - wire length of each chain (mm)
-     - runs L5 and T5, ``scan_chains.txt`` of each level
+     - runs L5 and T9, ``scan_chains.txt`` of each level
      - 22.46 and 16.13
-     - 17.44 and 18.56
+     - 21.24 and 21.51
    * - diodes at the lanes' pins
-     - run T5, routed DEF of the top
+     - run T9, routed DEF of the top
      -
-     - 541
+     - 544
    * - cycle match
-     - runs L6 and T6, own check ``cycle-match``
+     - runs L6 and T9, own check ``cycle-match``
      -
      - 16,576 words equal in all four records, the last at cycle 38,012
    * - insertion delay in the hand-off SDC, ``func``, slow, late and
        early (ns)
      - hand-off, ``isabela_dsr/isabela_dsr_func_slow.sdc``
      -
-     - ``clk`` 2.486 and 2.249, ``reg_clk`` 1.071 and 0.967
+     - ``clk`` 2.127 and 1.924, ``reg_clk`` 1.028 and 0.928
    * - largest difference of the top's timing models from flat timing,
        tolerance 20 ps (ps)
      - hand-off, ``work/isabela_dsr/model_check.txt``
      -
-     - ``func`` 9.4, 6.2, 5.8 over 440 port paths at each corner;
-       ``shift`` 8.4, 5.2, 2.8 over 448
+     - ``func`` 14.1, 11.9, 10.2 over 440 port paths at each corner;
+       ``shift`` 8.1, 4.8, 4.4 over 448
    * - wire capacitance of the SPEF against sign-off's
      - hand-off, ``work/<level>/signoff.txt``
      - equal at all three corners
